@@ -1,0 +1,157 @@
+# Jerboa-CP implementation flow: the partition, then the tile on the partition's abstract
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := tile-place
+
+BUILD := build
+KIT := $(BUILD)/kit
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+# Settings that every stage's hash includes
+NUM_QUEUES := 16
+CLOCK_PERIOD := 943
+THREADS := 8
+SETTINGS = NUM_QUEUES=$(NUM_QUEUES) CLOCK_PERIOD=$(CLOCK_PERIOD) THREADS=$(THREADS)
+
+OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
+ODB_PYTHON := openroad -python -exit -no_splash
+YOSYS := yosys -m slang -q
+
+RTL := $(sort $(wildcard rtl/*.sv))
+ABSTRACT := $(BUILD)/partition/abstract
+
+# Environment of a level's stages; $* is the level
+LEVEL_ENV = LEVEL=$* DESIGN=jcp_$* BUILD_DIR=$(BUILD)/$* KIT_DIR=$(KIT) SDC=constraints/$*.sdc \
+  CLOCK_PERIOD=$(CLOCK_PERIOD) PARAMETERS="$(PARAMETERS_$*)" VERILOG_FILES="$(RTL)" \
+  PARTITION_LEF=$(ABSTRACT)/jcp_partition.lef \
+  PARTITION_LIB_SLOW=$(ABSTRACT)/jcp_partition_slow.lib \
+  PARTITION_LIB_FAST=$(ABSTRACT)/jcp_partition_fast.lib
+PARAMETERS_partition = NUM_QUEUES=$(NUM_QUEUES)
+PARAMETERS_tile =
+
+# A stage runs again only when the hash of its inputs changes: its scripts and sources,
+# the database or netlist of the stage before it and the settings. Dates are ignored.
+# $(call stage,INPUT FILES,OUTPUT FILE,COMMAND)
+define stage
+	@mkdir -p $(@D)
+	@hash=$$(cat $(1) <(echo "$(SETTINGS)") | sha256sum | cut -d' ' -f1); \
+	if [ -f $@ ] && [ -f $(2) ] && [ "$$(cat $@)" = "$$hash" ]; then \
+	  echo "$@: inputs unchanged"; \
+	else \
+	  echo "$@: running"; \
+	  rm -f $@; \
+	  $(3); \
+	  echo $$hash > $@; \
+	fi
+endef
+
+LOG = > $(BUILD)/$*/$(@F:.stamp=.log) 2>&1 || { tail -20 $(BUILD)/$*/$(@F:.stamp=.log); exit 1; }
+OPENROAD_STAGE = $(LEVEL_ENV) $(OPENROAD) -log $(BUILD)/$*/$(@F:.stamp=.log)
+PYTHON_STAGE = $(LEVEL_ENV) $(ODB_PYTHON)
+TCL_FLOW := flow/kit.tcl flow/rules.tcl
+
+.PHONY: FORCE
+FORCE:
+
+# Run-time copies of the kit's Liberty files, uncompressed for Yosys and ABC
+$(BUILD)/kit.stamp: FORCE
+	$(call stage,$(PLATFORM)/config.mk,$(KIT)/fakeram_256x64.lib,\
+	  mkdir -p $(KIT) && \
+	  for vt in L R SL; do for corner in SS FF; do \
+	    for group in AO_$${vt}VT_$${corner}_nldm_211120 INVBUF_$${vt}VT_$${corner}_nldm_220122 \
+	        OA_$${vt}VT_$${corner}_nldm_211120 SIMPLE_$${vt}VT_$${corner}_nldm_211120; do \
+	      zcat $(PLATFORM)/lib/NLDM/asap7sc7p5t_$$group.lib.gz > $(KIT)/asap7sc7p5t_$$group.lib; \
+	    done; \
+	    cp $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$${vt}VT_$${corner}_nldm_220123.lib $(KIT)/; \
+	  done; done && \
+	  cp $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib \
+	    $(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(KIT)/)
+
+# Synthesis; the tile reads the partition's abstract as a hardened block
+.SECONDEXPANSION:
+SYNTH_INPUTS_partition := $(BUILD)/kit.stamp
+SYNTH_INPUTS_tile := $(BUILD)/kit.stamp $(BUILD)/partition/abstract.stamp
+SYNTH_HASHED_partition := $(BUILD)/kit.stamp
+SYNTH_HASHED_tile := $(BUILD)/kit.stamp $(ABSTRACT)/jcp_partition.lef $(ABSTRACT)/jcp_partition_slow.lib \
+  $(ABSTRACT)/jcp_partition_fast.lib
+$(BUILD)/%/synth.stamp: $$(SYNTH_INPUTS_$$*) FORCE
+	$(call stage,flow/synth.tcl $(RTL) $(SYNTH_HASHED_$*),$(BUILD)/$*/synth.v,\
+	  $(LEVEL_ENV) $(YOSYS) -l $(BUILD)/$*/synth.log -c flow/synth.tcl > /dev/null)
+
+# Floorplan, macros, pins, taps, power grid
+$(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.stamp FORCE
+	$(call stage,flow/floorplan.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/synth.v,$(BUILD)/$*/floorplan.odb,\
+	  $(OPENROAD_STAGE) flow/floorplan.tcl > /dev/null)
+$(BUILD)/%/macros.stamp: $(BUILD)/%/floorplan.stamp FORCE
+	$(call stage,flow/place_macros.py $(BUILD)/$*/floorplan.odb,$(BUILD)/$*/macros.odb,\
+	  $(PYTHON_STAGE) flow/place_macros.py $(LOG))
+$(BUILD)/%/pins.stamp: $(BUILD)/%/macros.stamp FORCE
+	$(call stage,flow/place_pins.py $(BUILD)/$*/macros.odb,$(BUILD)/$*/pins.odb,\
+	  $(PYTHON_STAGE) flow/place_pins.py $(LOG))
+$(BUILD)/%/taps.stamp: $(BUILD)/%/pins.stamp FORCE
+	$(call stage,flow/taps.tcl $(TCL_FLOW) $(BUILD)/$*/pins.odb,$(BUILD)/$*/taps.odb,\
+	  $(OPENROAD_STAGE) flow/taps.tcl > /dev/null)
+$(BUILD)/%/pdn.stamp: $(BUILD)/%/taps.stamp FORCE
+	$(call stage,flow/pdn.tcl $(TCL_FLOW) $(BUILD)/$*/taps.odb,$(BUILD)/$*/pdn.odb,\
+	  $(OPENROAD_STAGE) flow/pdn.tcl > /dev/null)
+$(BUILD)/%/tracks.stamp: $(BUILD)/%/pdn.stamp FORCE
+	$(call stage,flow/reserve_tracks.py $(BUILD)/$*/pdn.odb,$(BUILD)/$*/tracks.odb,\
+	  $(PYTHON_STAGE) flow/reserve_tracks.py $(LOG))
+
+# Scan flops, a first placement, chains by location
+$(BUILD)/%/scan.stamp: $(BUILD)/%/tracks.stamp FORCE
+	$(call stage,flow/scan_swap.py $(BUILD)/$*/tracks.odb,$(BUILD)/$*/scan.odb,\
+	  $(PYTHON_STAGE) flow/scan_swap.py $(LOG))
+$(BUILD)/%/place_initial.stamp: $(BUILD)/%/scan.stamp FORCE
+	$(call stage,flow/place_initial.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/scan.odb,$(BUILD)/$*/place_initial.odb,\
+	  $(OPENROAD_STAGE) flow/place_initial.tcl > /dev/null)
+$(BUILD)/%/stitched.stamp: $(BUILD)/%/place_initial.stamp FORCE
+	$(call stage,flow/scan_stitch.py $(BUILD)/$*/place_initial.odb,$(BUILD)/$*/stitched.odb,\
+	  $(PYTHON_STAGE) flow/scan_stitch.py $(LOG))
+
+# Global placement, repair, detailed placement
+$(BUILD)/%/gplace.stamp: $(BUILD)/%/stitched.stamp FORCE
+	$(call stage,flow/global_place.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/stitched.odb,$(BUILD)/$*/gplace.odb,\
+	  $(OPENROAD_STAGE) flow/global_place.tcl > /dev/null)
+$(BUILD)/%/repair.stamp: $(BUILD)/%/gplace.stamp FORCE
+	$(call stage,flow/repair.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/gplace.odb,$(BUILD)/$*/repair.odb,\
+	  $(OPENROAD_STAGE) flow/repair.tcl > /dev/null)
+$(BUILD)/%/placed.stamp: $(BUILD)/%/repair.stamp FORCE
+	$(call stage,flow/detail_place.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/repair.odb,$(BUILD)/$*/placed.odb,\
+	  $(OPENROAD_STAGE) flow/detail_place.tcl > /dev/null)
+
+# The placed partition's abstract: LEF and one timing view per corner, each in its own session
+$(BUILD)/%/abstract.stamp: $(BUILD)/%/placed.stamp FORCE
+	$(call stage,flow/abstract.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/placed.odb,$(ABSTRACT)/jcp_$*.lef,\
+	  for corner in slow fast; do \
+	    $(LEVEL_ENV) CORNER=$$corner TIMING_VIEW=1 $(OPENROAD) -log $(BUILD)/$*/abstract_$$corner.log \
+	      flow/abstract.tcl > /dev/null; \
+	  done)
+
+# Flow checks: constraints, macros and supplies, then the floorplan and scan targets
+CHECK_STAGE := placed
+$(BUILD)/%/checks.stamp: $(BUILD)/%/$(CHECK_STAGE).stamp FORCE
+	$(call stage,flow/checks.tcl scripts/check_floorplan.py $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/$(CHECK_STAGE).odb,$<,\
+	  $(LEVEL_ENV) CHECK_DB=$(BUILD)/$*/$(CHECK_STAGE).odb $(OPENROAD) -log $(BUILD)/$*/checks.log \
+	    flow/checks.tcl > /dev/null && \
+	  $(LEVEL_ENV) CHECK_DB=$(BUILD)/$*/$(CHECK_STAGE).odb $(ODB_PYTHON) scripts/check_floorplan.py)
+
+# Targets by level and stage
+STAGES := synth floorplan macros pins taps pdn tracks scan place_initial stitched gplace repair placed
+$(foreach level,partition tile,$(foreach stage,$(STAGES),\
+  $(eval .PHONY: $(level)-$(stage))$(eval $(level)-$(stage): $(BUILD)/$(level)/$(stage).stamp)))
+.PHONY: partition-place tile-place partition-abstract partition-check tile-check ci-flow clean
+partition-place: partition-placed
+tile-place: tile-placed
+partition-abstract: $(BUILD)/partition/abstract.stamp
+partition-check: $(BUILD)/partition/checks.stamp
+tile-check: $(BUILD)/tile/checks.stamp
+
+# CI: the partition through global placement, held to its constraints, macros, supplies,
+# floorplan and scan targets
+ci-flow:
+	$(MAKE) CHECK_STAGE=gplace partition-check
+
+clean:
+	rm -rf $(BUILD)/partition $(BUILD)/tile $(BUILD)/kit $(BUILD)/kit.stamp

@@ -1,0 +1,19 @@
+# Abstract of the placed partition for the tile: its LEF, and the timing view of one corner
+source flow/kit.tcl
+
+set corner $::env(CORNER)
+set abstract_dir $build_dir/abstract
+file mkdir $abstract_dir
+
+# One corner a session, or the fast view takes the slow clock-to-output
+read_libraries [list $corner]
+read_db $build_dir/placed.odb
+read_sdc $::env(SDC)
+set_wire_models
+estimate_parasitics -placement
+
+write_timing_model -library_name jcp_partition_$corner -cell_name jcp_partition \
+  $abstract_dir/jcp_partition_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $abstract_dir/jcp_partition.lef
+}

@@ -1,0 +1,152 @@
+# Scan chains stitched by location on the first placement
+import os
+import re
+import sys
+
+import odb
+
+level = os.environ["LEVEL"]
+build_dir = os.environ["BUILD_DIR"]
+
+db = odb.dbDatabase.create()
+db = odb.read_db(db, f"{build_dir}/place_initial.odb")
+block = db.getChip().getBlock()
+
+core_chains = 8
+
+
+def clock_port(inst):
+    # Follow the clock pin back through clock gates and buffers to the port
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(32):
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            return None
+        driver = drivers[0].getInst()
+        inputs = [iterm for iterm in driver.getITerms()
+                  if iterm.isInputSignal() and iterm.getMTerm().getName() in ("CLK", "A")]
+        if not inputs:
+            return None
+        net = inputs[0].getNet()
+    return None
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def order(flops, count):
+    # North to south in bands of equal length. Each chain starts at the east edge, runs
+    # west through the upper half of its band and comes back east through the lower half.
+    flops = sorted(flops, key=lambda inst: (-centre(inst)[1], centre(inst)[0], inst.getName()))
+    chains = []
+    for index in range(count):
+        band = flops[index * len(flops) // count:(index + 1) * len(flops) // count]
+        half = len(band) // 2
+        upper = sorted(band[:half], key=lambda inst: -centre(inst)[0])
+        lower = sorted(band[half:], key=lambda inst: centre(inst)[0])
+        chains.append(upper + lower)
+    return chains
+
+
+def first_stage(inst):
+    return "sync_stage1" in inst.getName()
+
+
+def port_net(name):
+    bterm = block.findBTerm(name)
+    if bterm is None:
+        sys.exit(f"no port {name}")
+    if bterm.getNet() is None:
+        bterm.connect(odb.dbNet.create(block, name))
+    return bterm.getNet()
+
+
+def drive_port(name, net):
+    # The port leaves the tie cell of the RTL and joins the chain's last output
+    bterm = block.findBTerm(name)
+    old = bterm.getNet()
+    if old is not None:
+        bterm.disconnect()
+        loads = [iterm for iterm in old.getITerms() if iterm.isInputSignal()]
+        if not loads and not old.getBTerms():
+            for iterm in list(old.getITerms()):
+                tie = iterm.getInst()
+                if tie.getMaster().getName().startswith("TIE") and len(
+                        [i for i in tie.getITerms() if i.getNet() is not None and i.isOutputSignal()]) == 1:
+                    odb.dbInst.destroy(tie)
+            odb.dbNet.destroy(old)
+    bterm.connect(net)
+
+
+def output_net(inst):
+    qn = inst.findITerm("QN")
+    if qn.getNet() is None:
+        qn.connect(odb.dbNet.create(block, f"{inst.getName()}_scan"))
+    return qn.getNet()
+
+
+def stitch(flops, source, sink):
+    # source: the net that feeds the first SI; sink: the port that the last QN drives
+    if flops and first_stage(flops[-1]):
+        for index in range(len(flops) - 2, -1, -1):
+            if not first_stage(flops[index]):
+                flops[index], flops[-1] = flops[-1], flops[index]
+                break
+    net = source
+    for inst in flops:
+        inst.findITerm("SI").connect(net)
+        net = output_net(inst)
+    drive_port(sink, net)
+    return len(flops)
+
+
+flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+domains = {}
+for inst in flops:
+    domains.setdefault(clock_port(inst), []).append(inst)
+if None in domains:
+    sys.exit(f"flops without a clock port: {' '.join(i.getName() for i in domains[None][:10])}")
+
+lengths = []
+if level == "partition":
+    if set(domains) != {"clk_core"}:
+        sys.exit(f"unexpected clock ports {sorted(domains)}")
+    for index, chain in enumerate(order(domains["clk_core"], core_chains)):
+        lengths.append(stitch(chain, port_net(f"scan_in[{index}]"), f"scan_out[{index}]"))
+else:
+    if set(domains) - {"clk_core", "clk_ring"}:
+        sys.exit(f"unexpected clock ports {sorted(domains)}")
+    parts = sorted([inst for inst in block.getInsts() if inst.getMaster().getName() == "jcp_partition"],
+                   key=lambda inst: inst.getName())
+
+    # Core chain i runs from scan_in[i] through chain i of u_part0 to u_part3, then the
+    # top's own segment i to scan_out[i]
+    for index, segment in enumerate(order(domains.get("clk_core", []), core_chains)):
+        net = port_net(f"scan_in[{index}]")
+        for part in parts:
+            pin = part.findITerm(f"scan_in[{index}]")
+            if pin.getNet() is not None:
+                pin.disconnect()
+            pin.connect(net)
+            out = part.findITerm(f"scan_out[{index}]")
+            if out.getNet() is None:
+                out.connect(odb.dbNet.create(block, f"{part.getName()}_scan_out_{index}"))
+            net = out.getNet()
+            # A partition output that the RTL tied or left open carries nothing else
+            for other in list(net.getITerms()):
+                if other.isInputSignal():
+                    other.disconnect()
+        lengths.append(stitch(segment, net, f"scan_out[{index}]"))
+
+    # Chain 8 holds the ring clock's registers
+    ring = order(domains.get("clk_ring", []), 1)[0]
+    lengths.append(stitch(ring, port_net(f"scan_in[{core_chains}]"), f"scan_out[{core_chains}]"))
+
+print("Scan: chain lengths " + " ".join(str(length) for length in lengths))
+odb.write_db(db, f"{build_dir}/stitched.odb")
