@@ -183,7 +183,8 @@ in the order in which the samples arrived at the partition.
 
 A sampled descriptor carries a header when its header bit is set and
 ``hdr_in_valid`` and ``hdr_in_first`` are high in the cycle in which it is sampled.
-The first beat is that cycle's ``hdr_in_data`` and the second beat the next cycle's.
+The first beat is that cycle's ``hdr_in_data`` and the second beat the next cycle's,
+with ``hdr_in_valid`` high in both cycles.
 Header beats that do not belong to a sampled descriptor are ignored. The header of
 a sample is stored unless the header store is busy with a notification read
 (see the header store in the specification). A sample whose header was not stored
@@ -232,7 +233,8 @@ Notification stream
 moves at an edge where ``ntf_valid`` and ``ntf_ready`` are both high, and while
 ``ntf_valid`` is high and ``ntf_ready`` low the beat does not change. The three beats
 of a frame leave in order and frames never interleave. Frames leave at most one
-per three cycles. ``ntf_ready`` may stay low for any time; requests then wait at the
+per three cycles, and the tile sustains that rate when partitions have requests
+waiting and ``ntf_ready`` stays high. ``ntf_ready`` may stay low for any time; requests then wait at the
 top and in the partitions, entries stay busy, and later samples are dropped when
 no entry is free. Nothing is lost once granted.
 
@@ -270,7 +272,7 @@ Address        Name                   Acc   Reset       Field
 0x002          WEIGHT                 RW    8           3:0 W in quarters
 0x003          FB_SHIFT               RW    5           3:0 F
 0x004          HEAVY_THRESHOLD        RW    1024        14:0
-0x005          EPOCH_SHIFT            RW    16          4:0 k, writes above 24 store 24
+0x005          EPOCH_SHIFT            RW    16          4:0 k, a written value of 25 to 31 stores 24
 0x006          EPOCH                  RO    0           3:0 current epoch
 0x007          NUM_QUEUES             RO    NUM_QUEUES  4:0
 0x040 + q      EQ_DEPTH[q]            RW    416         15:0 equilibrium depth in cells
@@ -291,7 +293,9 @@ Address        Name                   Acc   Reset       Field
 =============  =====================  ====  ==========  ==================================
 
 Per-queue registers exist for q below NUM_QUEUES. Counters of descriptors count at
-the descriptor's sketch update. A setting written while descriptors of the affected
+the edge n+3 for a descriptor sampled at edge n, HEAVY_MARKS at n+4. HEADERS_LOST
+counts every sample that took an entry and whose header was not stored, whatever
+its feedback. A setting written while descriptors of the affected
 queue are in flight can be seen by them before or after the write, so software
 changes settings while traffic that they affect is stopped.
 
@@ -302,7 +306,7 @@ Top registers (unit 4)
 Address        Name                   Acc   Reset       Field
 =============  =====================  ====  ==========  ==================================
 0x000          ID                     RO    0x4A435054  block identity
-0x001          HOLDOFF_INTERVAL       RW    10600       hold-off in clk_core cycles
+0x001          HOLDOFF_INTERVAL       RW    10600       31:0 hold-off in clk_core cycles
 0x002          FRAMES_GRANTED         RO    0           grants issued
 0x003          FRAMES_HELD            RO    0           requests dropped by hold-off
 =============  =====================  ====  ==========  ==================================
@@ -333,9 +337,13 @@ a frame the node returns the status in byte 7 and, for a read that is done, the 
 data in bytes 3 to 6. All other bytes, and every byte of frames for other nodes,
 leave unchanged.
 
-A frame shorter than eight bytes, or a frame that arrives while the node is still
-busy with an earlier access, makes no register access. A short frame is forwarded
-as it came. A busy node returns error. A frame longer than eight bytes is handled
+A frame shorter than eight bytes writes no register, and a frame that arrives while
+the node is still busy with an earlier access makes no register access. A short
+frame is forwarded with its hop count decremented and no other change. A busy node
+returns error. The node is busy from the start of an access until its answer has
+crossed back, which is about three ring cycles after the frame's status byte has
+left for a write. So a frame for the same node may follow a read frame after one
+idle cycle and a write frame after three idle cycles. A frame longer than eight bytes is handled
 on its first eight bytes, and the rest is forwarded unchanged. Units 5 to 7 return 3.
 
 A read is carried out once byte 2 has arrived, a write once byte 7 has arrived, so a
@@ -356,13 +364,14 @@ value. The top is reset at edge n+2: ``ntf_valid`` is sampled low from edge n+3 
 a frame being sent is cut, since its receiver shares rst_core_n. Let rst_core_n be
 sampled high again at edge m. The west ports take descriptors from edge m+4, and
 the first descriptor accepted is handled in full. The hold-off table is cleared in
-the 256 cycles after the top leaves reset, and requests wait until then. Register
+the 256 cycles after the top leaves reset, and requests wait until then, so the
+first request is answered at edge m+260 at the earliest. Register
 accesses from the ring return error while the core domain is in reset and for 8
 clk_ring cycles after the node sees it leave reset.
 
 Ring reset. Let rst_ring_n be sampled low at ring edge r. The node is reset at edge
-r+2: ``ring_out_valid`` is low from then until bytes that arrived after the reset
-come out, a frame being forwarded is cut, and every core setting is kept. Let
+r+2: ``ring_out_valid`` is sampled low from edge r+3 until bytes that arrived after
+the reset come out, a frame being forwarded is cut, and every core setting is kept. Let
 rst_ring_n be sampled high at edge s. The node takes ring bytes from edge s+2, and a
 frame whose first byte arrives then is handled when the byte before it, seen during
 the reset, was idle.

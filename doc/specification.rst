@@ -104,9 +104,9 @@ Queue monitor
 
 Per-queue state is in flops and is read and written in the stage-1 logic, so the
 next descriptor of the same queue sees the update and no forwarding is needed. The
-stage-2 register holds D, EQ_DEPTH[q] and the old sample depth, the stage-2 logic
-forms the 17-bit offset and delta and the weighted delta, and the stage-3 logic adds
-them and quantizes. The offset and delta that go into a notification are saturated
+stage-1 logic also forms the delta, which the rate register needs anyway, so the
+stage-2 register holds D, EQ_DEPTH[q] and the delta. The stage-2 logic forms the
+17-bit offset and the weighted delta, and the stage-3 logic adds them and quantizes. The offset and delta that go into a notification are saturated
 to 16 bits.
 
 Notification entries and header store
@@ -138,7 +138,7 @@ Notification source
 The source serves one entry at a time, the head of the wait queue.
 
 1. At an edge d where the source is idle and the wait queue is not empty, the head
-   j is popped. If j has a header and no write is due at edge d+1, the reads run at
+   j is popped. An entry pushed at edge n+3 can be popped from edge n+4. If j has a header and no write is due at edge d+1, the reads run at
    edges d+1 and d+2 and the staging register takes word 2j at edge d+2 and word
    2j+1 at edge d+3, and ``cn_req`` is driven after edge d+3. If j has a header and a
    write is due, the source waits and tries again at the next edge. If j has no
@@ -198,42 +198,50 @@ bit 8 picks the macro and bits 7:0 the word. A word holds a valid bit (bit 48) a
 48-bit time (bits 47:0). A 48-bit time counter counts clk_core cycles from 0 after
 reset.
 
-After reset the arbiter writes zero to all 256 words of both macros, at one word a
-cycle, and starts lookups only then.
+After reset the arbiter writes zero to all 256 words of both macros, one word at
+each of the 256 edges after the top leaves reset. With rst_core_n sampled high at
+edge m, the words are written at edges m+2 to m+257 and the first lookup can start at
+edge m+258.
 
-A lookup is started at edge e when the arbiter is idle and a flag is pending. It
-takes the first pending partition in round-robin order, starting after the one
-served last, and registers its ``cn_source``.
+The arbiter samples ``cn_req`` straight from the partitions. A flag set at edge f can
+start a lookup at edge f+1. A lookup is started at edge e when the arbiter is free
+and a flag is pending. It takes the first pending partition in round-robin order,
+starting after the one served last, and registers its ``cn_source``.
 
 - Edge e+1: the macro reads the source's word.
 - Cycle before edge e+2: the lookup time T is the time counter's value in this
   cycle. The request is held off when the word is valid and T minus its time is less
-  than HOLDOFF_INTERVAL.
-- Edge e+2: a held-off request gets ``cn_drop`` (driven after e+2) and the arbiter is
-  idle again.
-- Otherwise the request gets ``cn_grant`` at the first edge G >= e+2 at which a slot
-  and room are free (below), and the word {1, T} is written at edge G+1. The arbiter
-  is idle again after edge G+1.
+  than HOLDOFF_INTERVAL (32 bits).
+- Edge e+2: a held-off request gets ``cn_drop`` (driven after e+2), and the next
+  lookup can start at edge e+3.
+- Otherwise the grant is decided at the first edge G >= e+2 at which the FIFO has
+  room (below), and the word {1, T} is written at edge G+1. The next lookup can start
+  at edge G+1, since its read uses the port one edge after the write.
+
+So a lookup takes three cycles of the port, and lookups never overlap. A new
+HOLDOFF_INTERVAL applies to lookups compared two or more cycles after the register
+is written.
 
 Frame beats do not pass through the arbiter. A frame chain of 258 bits (valid, last,
 data) runs south along the strip with one register stage in each partition's band.
 Stage p takes partition p's beat when its ``cn_valid`` is high and the beat from stage
-p-1 otherwise, and writes the partition number into beat 0. Stage 3 feeds a 12-beat
-frame FIFO at the south end, whose head drives the ``ntf_*`` port registers.
+p-1 otherwise, and replaces bits 31:30 of beat 0 with the partition number. A chain
+stage recognizes beat 0 as a ``cn_valid`` that follows a cycle without one. Stage 3
+feeds a 12-beat frame FIFO at the south end, whose head drives the ``ntf_*`` port
+registers.
 
-With a grant driven after edge G to partition p, beat b is written into the FIFO at
-edge G+6+b-p. The arbiter keeps the first free FIFO write edge and grants only when
-G+6-p is not earlier, then moves it to G+9-p, so frames arrive back to back and never
-meet in the chain. It also keeps a count of the FIFO beats in use or granted, and
-grants only when three more fit in 12: the count rises by three at a grant and falls
-by one at each edge where a beat moves from the FIFO into the port register. So
-``ntf_ready`` never stalls the chain. The port register takes the FIFO's head at an
-edge where it is empty or its beat is taken, so a beat written into an empty FIFO at
-edge w is driven on ``ntf_*`` after edge w+1. A chain stage recognizes beat 0 as a
-``cn_valid`` that follows a cycle without one. After reset the round-robin order starts
-at u_part0. A
-grant to u_part0 reaches the FIFO 6 cycles later. With the FIFO at least 9 beats
-deep and ready high, one frame every three cycles is sustained.
+A beat of partition p needs 3-p cycles less than one of u_part0 to reach the FIFO.
+The arbiter evens this out at the start: a grant decided at edge G is driven to
+partition p after edge G+p, so beat b of every frame is written into the FIFO at edge
+G+6+b. Grants are at least three cycles apart, so frames arrive back to back and
+never meet in the chain, and with ready high one frame every three cycles is
+sustained. The arbiter also keeps a count of the beats in the FIFO or granted, and
+decides a grant only when three more fit in 12. The count rises by three at a grant
+and falls by one at each edge where a beat moves from the FIFO into the port
+register, so ``ntf_ready`` never stalls the chain. The port register takes the FIFO's
+head at an edge where it is empty or its beat is taken, so a beat written into an
+empty FIFO at edge w is driven on ``ntf_*`` after edge w+1. After reset the
+round-robin order starts at u_part0.
 
 Register ring node
 ~~~~~~~~~~~~~~~~~~
@@ -261,14 +269,24 @@ Resets follow from the toggles:
   no new request until the synchronized A equals R, and discards that answer.
 - Core reset alone: A follows the synchronized R and the done flag is cleared, so a
   pending request is answered as not done and is never carried out after the reset.
-- Both resets: R and A are cleared. Each side sees the other's reset through a
-  synchronizer of its own.
+- Both resets: the ring side, seeing the core reset through a synchronizer, clears R
+  and turns the held request into a read. A follows R as in a core reset alone, so
+  both toggles end up cleared, and a late toggle change can at most repeat a read,
+  which has no effect. At power-up the same rule gives both toggles a defined value.
 - The ring side starts no access while the synchronized core reset is active and for
-  8 ring cycles after it ends, and returns error instead.
+  8 ring cycles after it ends, and returns error instead. Units 5 to 7 return 3 at
+  all times.
+
+The node is busy from the flip of R until it sees the answer. A frame addressed to
+the node whose byte 0 arrives while it is busy returns error. A read is judged when
+its first data byte leaves and a write when its status byte leaves. A read answered
+by then is done, anything else returns error. In practice a frame for the same node
+can follow a read frame after one idle cycle and a write frame after three.
 
 The core side drives one ``cfg_*`` bus for each partition, registered once in that
-partition's band on the way out and on the way back. An access therefore takes 7
-core cycles from the core side's request register to its answer.
+partition's band on the way out and on the way back. The core side's request register
+is also the bus register, so a partition access is answered 6 core edges after that
+register is loaded, and a top register access after one.
 
 Floorplan
 ---------
