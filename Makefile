@@ -46,8 +46,11 @@ define stage
 	fi
 endef
 
-LOG = > $(BUILD)/$*/$(@F:.stamp=.log) 2>&1 || { tail -20 $(BUILD)/$*/$(@F:.stamp=.log); exit 1; }
-OPENROAD_STAGE = $(LEVEL_ENV) $(OPENROAD) -log $(BUILD)/$*/$(@F:.stamp=.log)
+# Each stage writes its log beside its database and shows the log's end when it fails
+STAGE_LOG = $(BUILD)/$*/$(@F:.stamp=.log)
+LOG = > $(STAGE_LOG) 2>&1 || { tail -20 $(STAGE_LOG); exit 1; }
+QUIET = > /dev/null || { tail -20 $(STAGE_LOG); exit 1; }
+OPENROAD_STAGE = $(LEVEL_ENV) $(OPENROAD) -log $(STAGE_LOG)
 PYTHON_STAGE = $(LEVEL_ENV) $(ODB_PYTHON)
 TCL_FLOW := flow/kit.tcl flow/rules.tcl
 
@@ -77,12 +80,12 @@ SYNTH_HASHED_tile := $(BUILD)/kit.stamp $(ABSTRACT)/jcp_partition.lef $(ABSTRACT
   $(ABSTRACT)/jcp_partition_fast.lib
 $(BUILD)/%/synth.stamp: $$(SYNTH_INPUTS_$$*) FORCE
 	$(call stage,flow/synth.tcl $(RTL) $(SYNTH_HASHED_$*),$(BUILD)/$*/synth.v,\
-	  $(LEVEL_ENV) $(YOSYS) -l $(BUILD)/$*/synth.log -c flow/synth.tcl > /dev/null)
+	  $(LEVEL_ENV) $(YOSYS) -l $(BUILD)/$*/synth.log -c flow/synth.tcl $(QUIET))
 
 # Floorplan, macros, pins, taps, power grid
 $(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.stamp FORCE
 	$(call stage,flow/floorplan.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/synth.v,$(BUILD)/$*/floorplan.odb,\
-	  $(OPENROAD_STAGE) flow/floorplan.tcl > /dev/null)
+	  $(OPENROAD_STAGE) flow/floorplan.tcl $(QUIET))
 $(BUILD)/%/macros.stamp: $(BUILD)/%/floorplan.stamp FORCE
 	$(call stage,flow/place_macros.py $(BUILD)/$*/floorplan.odb,$(BUILD)/$*/macros.odb,\
 	  $(PYTHON_STAGE) flow/place_macros.py $(LOG))
@@ -91,10 +94,10 @@ $(BUILD)/%/pins.stamp: $(BUILD)/%/macros.stamp FORCE
 	  $(PYTHON_STAGE) flow/place_pins.py $(LOG))
 $(BUILD)/%/taps.stamp: $(BUILD)/%/pins.stamp FORCE
 	$(call stage,flow/taps.tcl $(TCL_FLOW) $(BUILD)/$*/pins.odb,$(BUILD)/$*/taps.odb,\
-	  $(OPENROAD_STAGE) flow/taps.tcl > /dev/null)
+	  $(OPENROAD_STAGE) flow/taps.tcl $(QUIET))
 $(BUILD)/%/pdn.stamp: $(BUILD)/%/taps.stamp FORCE
 	$(call stage,flow/pdn.tcl $(TCL_FLOW) $(BUILD)/$*/taps.odb,$(BUILD)/$*/pdn.odb,\
-	  $(OPENROAD_STAGE) flow/pdn.tcl > /dev/null)
+	  $(OPENROAD_STAGE) flow/pdn.tcl $(QUIET))
 $(BUILD)/%/tracks.stamp: $(BUILD)/%/pdn.stamp FORCE
 	$(call stage,flow/reserve_tracks.py $(BUILD)/$*/pdn.odb,$(BUILD)/$*/tracks.odb,\
 	  $(PYTHON_STAGE) flow/reserve_tracks.py $(LOG))
@@ -105,7 +108,7 @@ $(BUILD)/%/scan.stamp: $(BUILD)/%/tracks.stamp FORCE
 	  $(PYTHON_STAGE) flow/scan_swap.py $(LOG))
 $(BUILD)/%/place_initial.stamp: $(BUILD)/%/scan.stamp FORCE
 	$(call stage,flow/place_initial.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/scan.odb,$(BUILD)/$*/place_initial.odb,\
-	  $(OPENROAD_STAGE) flow/place_initial.tcl > /dev/null)
+	  $(OPENROAD_STAGE) flow/place_initial.tcl $(QUIET))
 $(BUILD)/%/stitched.stamp: $(BUILD)/%/place_initial.stamp FORCE
 	$(call stage,flow/scan_stitch.py $(BUILD)/$*/place_initial.odb,$(BUILD)/$*/stitched.odb,\
 	  $(PYTHON_STAGE) flow/scan_stitch.py $(LOG))
@@ -113,13 +116,13 @@ $(BUILD)/%/stitched.stamp: $(BUILD)/%/place_initial.stamp FORCE
 # Global placement, repair, detailed placement
 $(BUILD)/%/gplace.stamp: $(BUILD)/%/stitched.stamp FORCE
 	$(call stage,flow/global_place.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/stitched.odb,$(BUILD)/$*/gplace.odb,\
-	  $(OPENROAD_STAGE) flow/global_place.tcl > /dev/null)
+	  $(OPENROAD_STAGE) flow/global_place.tcl $(QUIET))
 $(BUILD)/%/repair.stamp: $(BUILD)/%/gplace.stamp FORCE
 	$(call stage,flow/repair.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/gplace.odb,$(BUILD)/$*/repair.odb,\
-	  $(OPENROAD_STAGE) flow/repair.tcl > /dev/null)
+	  $(OPENROAD_STAGE) flow/repair.tcl $(QUIET))
 $(BUILD)/%/placed.stamp: $(BUILD)/%/repair.stamp FORCE
 	$(call stage,flow/detail_place.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/repair.odb,$(BUILD)/$*/placed.odb,\
-	  $(OPENROAD_STAGE) flow/detail_place.tcl > /dev/null)
+	  $(OPENROAD_STAGE) flow/detail_place.tcl $(QUIET))
 
 # The placed partition's abstract: LEF and one timing view per corner, each in its own session
 $(BUILD)/%/abstract.stamp: $(BUILD)/%/placed.stamp FORCE
@@ -134,7 +137,7 @@ CHECK_STAGE := placed
 $(BUILD)/%/checks.stamp: $(BUILD)/%/$(CHECK_STAGE).stamp FORCE
 	$(call stage,flow/checks.tcl scripts/check_floorplan.py $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/$(CHECK_STAGE).odb,$<,\
 	  $(LEVEL_ENV) CHECK_DB=$(BUILD)/$*/$(CHECK_STAGE).odb $(OPENROAD) -log $(BUILD)/$*/checks.log \
-	    flow/checks.tcl > /dev/null && \
+	    flow/checks.tcl && \
 	  $(LEVEL_ENV) CHECK_DB=$(BUILD)/$*/$(CHECK_STAGE).odb $(ODB_PYTHON) scripts/check_floorplan.py)
 
 # Targets by level and stage
@@ -152,6 +155,9 @@ tile-check: $(BUILD)/tile/checks.stamp
 # floorplan and scan targets
 ci-flow:
 	$(MAKE) CHECK_STAGE=gplace partition-check
+
+.PHONY: ci
+ci: ci-flow
 
 clean:
 	rm -rf $(BUILD)/partition $(BUILD)/tile $(BUILD)/kit $(BUILD)/kit.stamp

@@ -251,7 +251,7 @@ wrongly held off, which is accepted.
 
 Requests from the four partitions are served in round-robin order. Requests that
 meet on one source are answered in the order in which their lookups run. The order
-of frames from different partitions on ``ntf_*`` is the order of their grants.
+of frames from different partitions on ``ntf_*`` is the order of the grant decisions.
 
 Register access
 ---------------

@@ -7,7 +7,14 @@ source flow/rules.tcl
 # Every port that switches gets a buffer at the boundary
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
-global_placement -timing_driven -routability_driven -density 0.60
+# At the tile, the resizer inside timing-driven placement stops on the scan enable's
+# 5,300 loads (RSZ-2008, wire step options empty), so the tile is placed by wire length
+# and repaired afterwards
+set placement_options {-routability_driven -density 0.60}
+if {$level eq "partition"} {
+  lappend placement_options -timing_driven
+}
+global_placement {*}$placement_options
 global_connect
 
 estimate_parasitics -placement

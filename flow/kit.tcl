@@ -11,10 +11,12 @@ set library_groups {AO_%VT_%C_nldm_211120 INVBUF_%VT_%C_nldm_220122 OA_%VT_%C_nl
   SEQ_%VT_%C_nldm_220123 SIMPLE_%VT_%C_nldm_211120}
 set macro_masters {fakeregfile_128x64 fakeram7_64x256 fakeram_256x64}
 
-# Tall cells, the slowest scan-less flop and the scan flops stay out of synthesis and repair
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# The platform's weak and tall cells stay out of repair, and so does DFFHQx4, which has no
+# scan twin. Scan flops and clock gates may be resized.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 
-# Ideal partition pins before the tree; clock trunks later go on M5 and up
+# Routing layers: signals up to M6 in the partition and M7 at the tile, clock trunks on
+# M5 and M6 in the partition and M6 and M7 at the tile
 set signal_layers {M2 M6}
 set clock_layers {M5 M6}
 if {$level eq "tile"} {
@@ -66,7 +68,7 @@ proc read_libraries {{corners {slow fast}}} {
 proc set_wire_models {} {
   global platform_dir signal_layers clock_layers
   source $platform_dir/setRC.tcl
-  # The platform's clock estimate is 51 ohm/um; trunks run on M5 and up with 19
+  # The platform estimates clock wires at 51 ohm/um; the trunk layers have 12 to 19
   set_wire_rc -clock -layer [lindex $clock_layers 0]
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 }

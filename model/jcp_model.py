@@ -148,7 +148,7 @@ class Partition:
     """One partition. edge(c, ...) turns the state held before core edge c into the
     state held after it, and the outputs are read from that state."""
 
-    def __init__(self, index, num_queues=16, pop_on_push=False):
+    def __init__(self, index, num_queues=8, pop_on_push=False):
         self.index = index
         self.num_queues = num_queues
         self.pop_on_push = pop_on_push
@@ -680,7 +680,7 @@ def parse_frames(ring):
     return frames
 
 
-def simulate(core, ring, num_queues=16, write_at="high", pipelined_lookup=True,
+def simulate(core, ring, num_queues=8, write_at="high", pipelined_lookup=True,
              pop_on_push=False, request_delay=0, sweep_words=256,
              period=CORE_PERIOD_NS, access_guard=9):
     """Predicts every compared value of one bench run.

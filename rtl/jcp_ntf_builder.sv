@@ -133,8 +133,8 @@ module jcp_ntf_builder (
       waiting <= ((comparing && !held_off) || waiting) && !grant_ready;
       writing <= grant_now;
       grant_delay1 <= grant_decided[3:1];
-      grant_delay2 <= grant_delay1[2:1];
-      grant_delay3 <= grant_delay2[1];
+      grant_delay2 <= grant_delay1[3:2];
+      grant_delay3 <= grant_delay2[3];
       grant_decided <= grant_now ? current_onehot : 4'b0000;
       cn_drop <= drop_now ? current_onehot : 4'b0000;
     end

@@ -24,8 +24,10 @@ module jcp_ntf_entries (
   input  logic         release_valid,
   input  logic [4:0]   release_index,
 
+  input  logic [4:0]   head_index,
+  output logic [8:0]   head_source,
+
   input  logic [4:0]   read_index,
-  output logic [8:0]   read_source,
   output logic [2:0]   read_priority,
   output logic [4:0]   read_queue,
   output logic [31:0]  read_key,
@@ -149,8 +151,8 @@ module jcp_ntf_entries (
     assign entry_delta[i] = delta;
   end
 
-  // read port
-  assign read_source = entry_source[read_index];
+  // read ports
+  assign head_source = entry_source[head_index];
   assign read_priority = entry_priority[read_index];
   assign read_queue = entry_queue[read_index];
   assign read_key = entry_key[read_index];

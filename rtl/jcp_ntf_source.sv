@@ -12,6 +12,7 @@ module jcp_ntf_source (
   input  logic         head_valid,
   input  logic         head_header,
   input  logic [4:0]   head_index,
+  input  logic [8:0]   head_source,
   output logic         pop,
 
   input  logic         write_due,
@@ -20,8 +21,6 @@ module jcp_ntf_source (
   output logic [4:0]   entry_index,
   input  logic [255:0] read_data,
 
-  output logic [4:0]   read_index,
-  input  logic [8:0]   read_source,
   input  logic [2:0]   read_priority,
   input  logic [4:0]   read_queue,
   input  logic [31:0]  read_key,
@@ -77,7 +76,6 @@ module jcp_ntf_source (
   assign bare_start = state == IDLE && head_valid && !head_header;
   assign pop = read_start || bare_start;
   assign read_second = state == READ_ISSUE;
-  assign read_index = state == IDLE ? head_index : entry_index;
 
   // answer from the top
   assign answer_grant = state == REQUEST && cn_grant;
@@ -135,7 +133,7 @@ module jcp_ntf_source (
     if (pop) begin
       entry_index <= head_index;
       entry_header <= head_header;
-      cn_source <= read_source;
+      cn_source <= head_source;
     end
   end
 
@@ -177,7 +175,7 @@ module jcp_ntf_source (
     read_feedback,
     read_queue,
     read_priority,
-    read_source,
+    cn_source,
     read_key,
     2'b00,
     read_length,

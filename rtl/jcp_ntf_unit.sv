@@ -62,8 +62,7 @@ module jcp_ntf_unit (
   logic [4:0]   entry_index;
   logic         release_valid;
 
-  logic [4:0]   read_index;
-  logic [8:0]   read_source;
+  logic [8:0]   head_source;
   logic [2:0]   read_priority;
   logic [4:0]   read_queue;
   logic [31:0]  read_key;
@@ -136,8 +135,9 @@ module jcp_ntf_unit (
     .result_delta(result_delta),
     .release_valid(release_valid),
     .release_index(entry_index),
-    .read_index(read_index),
-    .read_source(read_source),
+    .head_index(head_index),
+    .head_source(head_source),
+    .read_index(entry_index),
     .read_priority(read_priority),
     .read_queue(read_queue),
     .read_key(read_key),
@@ -167,14 +167,13 @@ module jcp_ntf_unit (
     .head_valid(head_valid),
     .head_header(head_header),
     .head_index(head_index),
+    .head_source(head_source),
     .pop(pop),
     .write_due(write_due),
     .read_start(read_start),
     .read_second(read_second),
     .entry_index(entry_index),
     .read_data(port_read_data),
-    .read_index(read_index),
-    .read_source(read_source),
     .read_priority(read_priority),
     .read_queue(read_queue),
     .read_key(read_key),

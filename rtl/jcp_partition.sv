@@ -3,7 +3,7 @@
 // sketch rows and the state of its queue, and a sample may take a notification
 // entry. Feedback is known in stage 3 and the heavy bit in stage 4.
 module jcp_partition #(
-  parameter int NUM_QUEUES = 16
+  parameter int NUM_QUEUES = 8
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,

@@ -14,6 +14,11 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
 
+# the top's hold-off table, simulated around the partition in the tile bench
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/partition.sdc"]
