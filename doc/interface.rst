@@ -307,7 +307,7 @@ Address        Name                   Acc   Reset       Field
 =============  =====================  ====  ==========  ==================================
 0x000          ID                     RO    0x4A435054  block identity
 0x001          HOLDOFF_INTERVAL       RW    10600       31:0 hold-off in clk_core cycles
-0x002          FRAMES_GRANTED         RO    0           grants issued
+0x002          FRAMES_GRANTED         RO    0           grants decided
 0x003          FRAMES_HELD            RO    0           requests dropped by hold-off
 =============  =====================  ====  ==========  ==================================
 
