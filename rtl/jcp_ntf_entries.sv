@@ -56,14 +56,15 @@ module jcp_ntf_entries (
   logic [15:0] entry_delta    [ENTRIES];
 
   // lowest free entry
+  assign free_found = !(&busy);
+
   always_comb begin
-    free_found = 1'b0;
     take_index = '0;
     take_select = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (!busy[i] && !free_found) begin
-        free_found = 1'b1;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (!busy[i]) begin
         take_index = 5'(i);
+        take_select = '0;
         take_select[i] = take;
       end
     end

@@ -140,7 +140,9 @@ module jcp_ntf_source (
   // staging register
   assign staging_low_load = bare_start || state == READ_LOW;
   assign staging_high_load = bare_start || state == READ_HIGH;
-  assign staging_next = bare_start ? '0 : read_data;
+  // The state alone picks the clear, because in IDLE the only load is that
+  // of a bare start. This keeps the wait queue out of the 512-bit fan-out.
+  assign staging_next = state == IDLE ? '0 : read_data;
 
   jcp_clock_gate u_staging_low_gate (
     .clk(clk),
@@ -165,6 +167,7 @@ module jcp_ntf_source (
   end
 
   // beat 0, partition bits left 0
+  // The source field is taken from cn_source, which still holds it at the grant.
   assign encap_length = entry_header ? 7'd64 : 7'd0;
   assign frame_fields = {
     read_delta,

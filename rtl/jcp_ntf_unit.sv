@@ -1,9 +1,9 @@
 // Notification unit of the partition: 32 entries, the header store and the source.
-// A sample takes the lowest free entry one edge after stage 1, and its header
-// beats are written into the entry's two words of the header store at the next
-// two edges. At stage 4 we release the entry when its feedback is zero, or queue
-// it in age order for the source. The source's staging reads share the store's
-// single port, and a header that would meet a read is dropped, not delayed.
+// A sample takes the lowest free entry as it enters stage 2, and its two header
+// beats go into the entry's two words of the header store at the next two edges.
+// At stage 4 we release the entry when its feedback is zero, or else queue it in
+// age order for the source. The source's staging reads share the store's single
+// port, and a header that would meet a read is dropped rather than delayed.
 module jcp_ntf_unit (
   input  logic         clk,
   input  logic         rst_n,
@@ -78,6 +78,7 @@ module jcp_ntf_unit (
   logic         port_enable;
   logic         port_write;
   logic [5:0]   port_address;
+  logic         port_data_load;
   logic         port_data_clock;
   logic [255:0] port_write_data;
   logic [255:0] port_read_data;
@@ -85,6 +86,9 @@ module jcp_ntf_unit (
   assign sample_taken = sample_req && free_found;
 
   // header write or loss
+  // A header is lost when a read starts at this edge or started at the last
+  // one. The second beat of the previous sample's header also wins, which only
+  // matters if headers arrive on consecutive descriptors.
   assign write_due = stage2_valid && stage2_header;
   assign header_store = !read_start && !read_second && !write_due;
   assign write_first = sample_taken && sample_hdr && header_store;
@@ -151,6 +155,7 @@ module jcp_ntf_unit (
   jcp_ntf_wait_queue u_wait_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .load(stage3_valid),
     .push(result_push),
     .push_header(stage3_header),
     .push_index(stage3_index),
@@ -195,6 +200,8 @@ module jcp_ntf_unit (
   );
 
   // header store port, one access an edge
+  // The cases never meet, since a read starts only with no second beat due and
+  // a first beat is not written while a read holds the port.
   always_comb begin
     port_next_enable = 1'b1;
     port_next_write = 1'b0;
@@ -228,9 +235,11 @@ module jcp_ntf_unit (
     end
   end
 
+  assign port_data_load = write_due || write_first;
+
   jcp_clock_gate u_port_data_gate (
     .clk(clk),
-    .enable(write_due || write_first),
+    .enable(port_data_load),
     .test_en(scan_en),
     .clk_gated(port_data_clock)
   );

@@ -2,6 +2,7 @@
 module jcp_ntf_wait_queue (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       load,
   input  logic       push,
   input  logic       push_header,
   input  logic [4:0] push_index,
@@ -35,9 +36,10 @@ module jcp_ntf_wait_queue (
     end
   end
 
-  // slots
+  // The free slot at the write pointer is loaded for every stage-3 entry, and
+  // only the pointer waits for push, which depends on the late feedback.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (load) begin
       slot_header[write_pointer] <= push_header;
       slot_index[write_pointer] <= push_index;
     end
