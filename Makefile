@@ -8,8 +8,9 @@ BUILD := build
 KIT := $(BUILD)/kit
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-# Settings that every stage's hash includes
-NUM_QUEUES := 16
+# Settings that every stage's hash includes. NUM_QUEUES is left to the RTL's default, which
+# the tile instantiates; set it only to size a partition on its own.
+NUM_QUEUES :=
 CLOCK_PERIOD := 943
 THREADS := 8
 SETTINGS = NUM_QUEUES=$(NUM_QUEUES) CLOCK_PERIOD=$(CLOCK_PERIOD) THREADS=$(THREADS)
@@ -27,7 +28,7 @@ LEVEL_ENV = LEVEL=$* DESIGN=jcp_$* BUILD_DIR=$(BUILD)/$* KIT_DIR=$(KIT) SDC=cons
   PARTITION_LEF=$(ABSTRACT)/jcp_partition.lef \
   PARTITION_LIB_SLOW=$(ABSTRACT)/jcp_partition_slow.lib \
   PARTITION_LIB_FAST=$(ABSTRACT)/jcp_partition_fast.lib
-PARAMETERS_partition = NUM_QUEUES=$(NUM_QUEUES)
+PARAMETERS_partition = $(if $(NUM_QUEUES),NUM_QUEUES=$(NUM_QUEUES))
 PARAMETERS_tile =
 
 # A stage runs again only when the hash of its inputs changes: its scripts and sources,
@@ -59,9 +60,9 @@ FORCE:
 
 # Run-time copies of the kit's Liberty files, uncompressed for Yosys and ABC
 $(BUILD)/kit.stamp: FORCE
-	$(call stage,$(PLATFORM)/config.mk,$(KIT)/fakeram_256x64.lib,\
+	$(call stage,$(PLATFORM)/config.mk,$(KIT)/asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib,\
 	  mkdir -p $(KIT) && \
-	  for vt in L R SL; do for corner in SS FF; do \
+	  for vt in L R SL; do for corner in SS TT FF; do \
 	    for group in AO_$${vt}VT_$${corner}_nldm_211120 INVBUF_$${vt}VT_$${corner}_nldm_220122 \
 	        OA_$${vt}VT_$${corner}_nldm_211120 SIMPLE_$${vt}VT_$${corner}_nldm_211120; do \
 	      zcat $(PLATFORM)/lib/NLDM/asap7sc7p5t_$$group.lib.gz > $(KIT)/asap7sc7p5t_$$group.lib; \
@@ -84,7 +85,7 @@ $(BUILD)/%/synth.stamp: $$(SYNTH_INPUTS_$$*) FORCE
 
 # Floorplan, macros, pins, taps, power grid
 $(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.stamp FORCE
-	$(call stage,flow/floorplan.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/synth.v,$(BUILD)/$*/floorplan.odb,\
+	$(call stage,flow/floorplan.tcl $(TCL_FLOW) $(BUILD)/$*/synth.v,$(BUILD)/$*/floorplan.odb,\
 	  $(OPENROAD_STAGE) flow/floorplan.tcl $(QUIET))
 $(BUILD)/%/macros.stamp: $(BUILD)/%/floorplan.stamp FORCE
 	$(call stage,flow/place_macros.py $(BUILD)/$*/floorplan.odb,$(BUILD)/$*/macros.odb,\
@@ -126,8 +127,8 @@ $(BUILD)/%/placed.stamp: $(BUILD)/%/repair.stamp FORCE
 
 # The placed partition's abstract: LEF and one timing view per corner, each in its own session
 $(BUILD)/%/abstract.stamp: $(BUILD)/%/placed.stamp FORCE
-	$(call stage,flow/abstract.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/placed.odb,$(ABSTRACT)/jcp_$*.lef,\
-	  for corner in slow fast; do \
+	$(call stage,flow/abstract.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/placed.odb,$(ABSTRACT)/jcp_$*_typical.lib,\
+	  for corner in slow typical fast; do \
 	    $(LEVEL_ENV) CORNER=$$corner TIMING_VIEW=1 $(OPENROAD) -log $(BUILD)/$*/abstract_$$corner.log \
 	      flow/abstract.tcl > /dev/null; \
 	  done)

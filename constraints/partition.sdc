@@ -25,6 +25,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # scan_en is 0 in functional mode and 1 in shift. The flow leaves it free, so that
   # shift paths get their hold repair too.
   set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+} else {
+  # In the flow scan_en is free but only ever changes for shift, which runs at 10 ns, so
+  # its paths get ten core cycles for setup and keep their hold check at the launch edge.
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
 }
 
 # Drivers and loads

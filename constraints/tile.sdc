@@ -28,6 +28,16 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # scan_en is 0 in functional mode and 1 in shift. The flow leaves it free, so that
   # shift paths get their hold repair too.
   set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+} else {
+  # In the flow scan_en is free but only ever changes for shift, which runs both clocks
+  # at 10 ns. Its paths to clk_core registers get ten core cycles for setup and keep their
+  # hold check at the launch edge. Its clk_core copy is not timed into clk_ring registers
+  # nor the clk_ring copy into clk_core registers; each clock's registers are timed by
+  # their own copy.
+  set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks clk_core]
+  set_multicycle_path -hold 9 -from [get_ports scan_en] -to [get_clocks clk_core]
+  set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_ring]
+  set_false_path -from [get_clocks clk_ring] -through [get_ports scan_en] -to [get_clocks clk_core]
 }
 
 # Crossings between clk_core and clk_ring

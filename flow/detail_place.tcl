@@ -5,6 +5,12 @@ open_stage $build_dir/repair.odb
 source flow/rules.tcl
 
 detailed_placement
+
+# Legalization moves a few drivers past their slew limit; those are mended and the new
+# buffers legalized
+estimate_parasitics -placement
+repair_design
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -5,7 +5,6 @@ read_technology
 read_libraries
 read_verilog $build_dir/synth.v
 link_design $::env(DESIGN)
-read_sdc $::env(SDC)
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

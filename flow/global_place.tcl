@@ -7,10 +7,12 @@ source flow/rules.tcl
 # Every port that switches gets a buffer at the boundary
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
+# Routability-driven placement took 20 minutes on the partition, mostly on one thread,
+# and moved its estimated top 0.5% congestion only from 1.21 to 1.19, so it stays off.
 # At the tile, the resizer inside timing-driven placement stops on the scan enable's
 # 5,300 loads (RSZ-2008, wire step options empty), so the tile is placed by wire length
-# and repaired afterwards
-set placement_options {-routability_driven -density 0.60}
+# and repaired afterwards.
+set placement_options {-density 0.60}
 if {$level eq "partition"} {
   lappend placement_options -timing_driven
 }

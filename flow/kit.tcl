@@ -48,7 +48,7 @@ proc read_libraries {{corners {slow fast}}} {
   global kit_dir vt_flavours library_groups macro_masters level
   define_corners {*}$corners
   foreach corner $corners {
-    set code [dict get {slow SS fast FF} $corner]
+    set code [dict get {slow SS typical TT fast FF} $corner]
     foreach vt $vt_flavours {
       foreach group $library_groups {
         set name [string map [list %VT ${vt}VT %C $code] $group]

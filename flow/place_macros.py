@@ -17,8 +17,9 @@ die = block.getDieArea()
 
 halo = 2.0
 
-# Macro origins on the M4 pin grid (0.048 um) and on the rows, so every pin of a macro
-# lies on a track and its halo ends on a row edge
+# Macro origins on a grid of sites and tracks, x on 0.432 um (8 sites, 9 M5 tracks) and y
+# on 2.16 um (8 rows, 45 M4 tracks), so every macro pin lies on a track and every halo
+# ends on a row edge
 step_x = 0.432
 step_y = 2.16
 
@@ -95,11 +96,12 @@ else:
         place(inst, margin_west, y, "R0")
         y -= part_height + channel
 
-    # Hold-off macros at the south end of the strip against the east margin, pins facing
-    # west into the notification builder
-    table_width = microns(holdoff[0].getMaster().getWidth())
+    # Hold-off macros at the south end of the strip, pins facing west into the notification
+    # builder beside the partitions. East of them a free band keeps rows for the output
+    # buffers of u_part3's descriptors, which leave level with the macros.
     table_height = microns(holdoff[0].getMaster().getHeight())
-    x = core_x1 - halo - table_width
+    builder = 6.0
+    x = microns(parts[0].getBBox().xMax()) + 2 * halo + builder
     y = core_y0 + halo
     for inst in holdoff:
         place(inst, x, y, "R0")

@@ -18,8 +18,12 @@ die = block.getDieArea()
 # Edge pins on M4 (horizontal) and M5 (vertical), on their routing tracks, at least two
 # tracks apart
 layers = {"west": tech.findLayer("M4"), "east": tech.findLayer("M4"), "south": tech.findLayer("M5")}
-pitch = {"M4": 48, "M5": 48}
-offset = {"M4": 12, "M5": 12}
+pitch = {}
+offset = {}
+for name, across in (("M4", "getGridY"), ("M5", "getGridX")):
+    tracks = getattr(block.findTrackGrid(tech.findLayer(name)), across)()
+    offset[name] = tracks[0]
+    pitch[name] = tracks[1] - tracks[0]
 min_spacing = 2
 
 
@@ -119,10 +123,11 @@ else:
             side = "west" if "_in_" in base else "east"
             put(bterm, side, partition_pin_y(inst, inner))
 
-    # The notification stream leaves the FIFO near the south end of the strip
+    # The notification stream leaves the FIFO just north of the hold-off macros, which
+    # stand against the east margin at the south end of the strip
     stream = ports("ntf_valid", "ntf_last", "ntf_ready", "ntf_data")
-    south_end = parts[-1].getLocation()[1]
-    spread(stream, "east", south_end + 40 * dbu, south_end + 8 * dbu)
+    tables = max(inst.getBBox().yMax() for inst in block.getInsts() if inst.getMaster().getName() == "fakeram_256x64")
+    spread(stream, "east", tables + 36 * dbu, tables + 4 * dbu)
 
     # Clocks, resets, ring and scan enter at the south edge beside the strip
     strip_start = parts[0].getBBox().xMax()

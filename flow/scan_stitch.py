@@ -1,6 +1,5 @@
 # Scan chains stitched by location on the first placement
 import os
-import re
 import sys
 
 import odb
@@ -68,7 +67,8 @@ def port_net(name):
 
 
 def drive_port(name, net):
-    # The port leaves the tie cell of the RTL and joins the chain's last output
+    # The port leaves the RTL's tie or pass-through and joins the chain's last output. A tie
+    # cell that then drives nothing is removed with its net.
     bterm = block.findBTerm(name)
     old = bterm.getNet()
     if old is not None:
@@ -76,10 +76,8 @@ def drive_port(name, net):
         loads = [iterm for iterm in old.getITerms() if iterm.isInputSignal()]
         if not loads and not old.getBTerms():
             for iterm in list(old.getITerms()):
-                tie = iterm.getInst()
-                if tie.getMaster().getName().startswith("TIE") and len(
-                        [i for i in tie.getITerms() if i.getNet() is not None and i.isOutputSignal()]) == 1:
-                    odb.dbInst.destroy(tie)
+                if iterm.getInst().getMaster().getName().startswith("TIE"):
+                    odb.dbInst.destroy(iterm.getInst())
             odb.dbNet.destroy(old)
     bterm.connect(net)
 

@@ -43,6 +43,13 @@ foreach file [split [string trim $::env(VERILOG_FILES)]] {
 read_slang {*}$slang_arguments {*}$sources
 hierarchy -check -top $top
 
+# The band registers of the tile copy the same bus for each partition, and synthesis would
+# merge them into one register that reaches all four across the die. Each band keeps its own.
+if {$top eq "jcp_tile"} {
+  yosys proc
+  setattr -set keep 1 w:u_band*.* %ci1:+\$dff\[Q\] t:\$dff %i
+}
+
 # Generic synthesis
 # ABC runs once, below, on the mapped libraries; the kit's adder map is left out because
 # its full adders were slower than ABC's own gates at this clock.

@@ -121,8 +121,8 @@ else:
     for table in instances("fakeram_256x64"):
         if table.getOrient() != "R0":
             fail(f"{table.getName()} is {table.getOrient()}, its pins do not face west")
-        if table.getBBox().xMin() < parts[0].getBBox().xMax() or table.getBBox().yMax() > parts[-1].getBBox().yMax():
-            fail(f"{table.getName()} is not at the south end of the strip")
+        if table.getBBox().xMin() < parts[0].getBBox().xMax() or table.getBBox().yMax() > parts[-2].getBBox().yMin():
+            fail(f"{table.getName()} is not at the south end of the strip, beside u_part3")
 
 # Pin sides and layers
 sides = {"partition": [(r"(desc_in|hdr_in)_.*", "west", "M4"), (r".*", "east", "M4")],
@@ -164,32 +164,41 @@ def clock_port(inst):
     return None
 
 
-def next_in_chain(net):
-    # The scan input or partition scan port that this net feeds, through port buffers
-    for _ in range(64):
-        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
-        scan = [iterm for iterm in loads if iterm.getMTerm().getName() == "SI"
-                or iterm.getInst().getMaster().isBlock() and iterm.getMTerm().getName().startswith("scan_in")]
-        if scan:
-            return scan[0]
-        buffers = [iterm for iterm in loads if iterm.getInst().getMaster().getName().startswith(("BUF", "INV"))]
-        if buffers:
-            net = [i for i in buffers[0].getInst().getITerms() if i.isOutputSignal()][0].getNet()
+def through_buffers(net, found):
+    # Breadth-first through buffers and inverters from net until found(net) gives a result
+    queue = [net]
+    seen = set()
+    while queue:
+        net = queue.pop(0)
+        if net is None or net.getId() in seen or len(seen) > 256:
             continue
-        return None
+        seen.add(net.getId())
+        result = found(net)
+        if result is not None:
+            return result
+        for iterm in net.getITerms():
+            if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith(("BUF", "INV", "HB")):
+                queue.extend(i.getNet() for i in iterm.getInst().getITerms() if i.isOutputSignal())
     return None
 
 
+def scan_load(net):
+    # The scan input or partition scan port on this net
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        pin = iterm.getMTerm().getName()
+        if pin == "SI" or iterm.getInst().getMaster().isBlock() and pin.startswith("scan_in"):
+            return iterm
+    return None
+
+
+def next_in_chain(net):
+    return through_buffers(net, scan_load)
+
+
 def reaches_port(net, port):
-    for _ in range(64):
-        if any(bterm.getName() == port for bterm in net.getBTerms()):
-            return True
-        buffers = [iterm for iterm in net.getITerms()
-                   if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith(("BUF", "INV"))]
-        if not buffers:
-            return False
-        net = [i for i in buffers[0].getInst().getITerms() if i.isOutputSignal()][0].getNet()
-    return False
+    return through_buffers(net, lambda n: True if any(b.getName() == port for b in n.getBTerms()) else None) is not None
 
 
 flops = {i.getName() for i in block.getInsts() if i.getMaster().getName().startswith(("SDF", "DFF"))}

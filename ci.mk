@@ -1,0 +1,26 @@
+# Continuous integration: every landing runs `make ci`
+SIGNOFF_CI := $(BUILD)/signoff-ci
+
+.PHONY: ci ci-cases ci-function ci-fourstate ci-early ci-summary
+
+# generated vectors equal what their generator makes now
+ci-cases:
+	python3 tests/gen_cases.py --check
+
+# bench, coverage and mutants at both levels
+ci-function:
+	signoff run signoff/tile.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/tile-function
+	signoff run signoff/partition.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/partition-function
+
+ci-fourstate:
+	bash scripts/fourstate_reset.sh
+
+# constraints and taps of each level before routing
+ci-early: ci-flow
+	signoff run signoff/partition.toml --early $(BUILD)/partition/gplace.odb --out $(SIGNOFF_CI)/partition-early
+	signoff run signoff/tile.toml --early $(BUILD)/tile/synth.v --out $(SIGNOFF_CI)/tile-early
+
+CI_STEPS := ci-cases ci-fourstate ci-function ci-flow ci-early
+
+ci:
+	bash scripts/ci_steps.sh $(CI_STEPS)
