@@ -15,6 +15,9 @@ CLOCK_PERIOD := 943
 THREADS := 8
 SETTINGS = NUM_QUEUES=$(NUM_QUEUES) CLOCK_PERIOD=$(CLOCK_PERIOD) THREADS=$(THREADS)
 
+# Timing-driven global placement of the partition, which its own stage hash includes
+TIMING_DRIVEN := 1
+
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 ODB_PYTHON := openroad -python -exit -no_splash
 YOSYS := yosys -m slang -q
@@ -24,7 +27,8 @@ ABSTRACT := $(BUILD)/partition/abstract
 
 # Environment of a level's stages; $* is the level
 LEVEL_ENV = LEVEL=$* DESIGN=jcp_$* BUILD_DIR=$(BUILD)/$* KIT_DIR=$(KIT) SDC=constraints/$*.sdc \
-  CLOCK_PERIOD=$(CLOCK_PERIOD) PARAMETERS="$(PARAMETERS_$*)" VERILOG_FILES="$(RTL)" \
+  CLOCK_PERIOD=$(CLOCK_PERIOD) TIMING_DRIVEN=$(TIMING_DRIVEN) PARAMETERS="$(PARAMETERS_$*)" \
+  VERILOG_FILES="$(RTL)" \
   PARTITION_LEF=$(ABSTRACT)/jcp_partition.lef \
   PARTITION_LIB_SLOW=$(ABSTRACT)/jcp_partition_slow.lib \
   PARTITION_LIB_FAST=$(ABSTRACT)/jcp_partition_fast.lib
@@ -116,7 +120,8 @@ $(BUILD)/%/stitched.stamp: $(BUILD)/%/place_initial.stamp FORCE
 
 # Global placement, repair, detailed placement
 $(BUILD)/%/gplace.stamp: $(BUILD)/%/stitched.stamp FORCE
-	$(call stage,flow/global_place.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/stitched.odb,$(BUILD)/$*/gplace.odb,\
+	$(call stage,flow/global_place.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/stitched.odb \
+	    <(echo TIMING_DRIVEN=$(TIMING_DRIVEN)),$(BUILD)/$*/gplace.odb,\
 	  $(OPENROAD_STAGE) flow/global_place.tcl $(QUIET))
 $(BUILD)/%/repair.stamp: $(BUILD)/%/gplace.stamp FORCE
 	$(call stage,flow/repair.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/gplace.odb,$(BUILD)/$*/repair.odb,\
@@ -153,12 +158,13 @@ partition-check: $(BUILD)/partition/checks.stamp
 tile-check: $(BUILD)/tile/checks.stamp
 
 # CI: the partition through global placement, held to its constraints, macros, supplies,
-# floorplan and scan targets
+# floorplan and scan targets. Placement by wire length serves these checks as well as
+# timing-driven placement, in 2 minutes instead of 12 to 16.
 ci-flow:
-	$(MAKE) CHECK_STAGE=gplace partition-check
+	$(MAKE) CHECK_STAGE=gplace TIMING_DRIVEN=0 partition-check
 
-.PHONY: ci
-ci: ci-flow
+# The whole CI run, step by step
+include ci.mk
 
 clean:
 	rm -rf $(BUILD)/partition $(BUILD)/tile $(BUILD)/kit $(BUILD)/kit.stamp

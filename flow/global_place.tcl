@@ -11,9 +11,9 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 # and moved its estimated top 0.5% congestion only from 1.21 to 1.19, so it stays off.
 # At the tile, the resizer inside timing-driven placement stops on the scan enable's
 # 5,300 loads (RSZ-2008, wire step options empty), so the tile is placed by wire length
-# and repaired afterwards.
+# and repaired afterwards. TIMING_DRIVEN=0 does the same for the partition.
 set placement_options {-density 0.60}
-if {$level eq "partition"} {
+if {$level eq "partition" && $::env(TIMING_DRIVEN)} {
   lappend placement_options -timing_driven
 }
 global_placement {*}$placement_options
