@@ -175,7 +175,9 @@ Reset distribution
 ~~~~~~~~~~~~~~~~~~
 
 Both reset inputs are registered at the port (south edge) and once more at the south
-end of the strip. The top's own core logic and ring node use the south-end register.
+end of the strip. Synthesis must keep every band's registers (cfg bus and reset
+stage) as separate copies; merged, they would form one register driving all four
+partitions across the strip. The top's own core logic and ring node use the south-end register.
 Each partition's rst_core_n comes from one more register in its band. The port
 register is thus never a reset flop of the logic, and the tree to the partitions has
 a full cycle per stage.
@@ -291,14 +293,27 @@ register is loaded, and a top register access after one.
 Floorplan
 ---------
 
-The partition holds about 24,000 cells at about 0.12 um2 each, 2,900 um2, beside
-2,680 um2 of macros (four 8.36 x 33.6 um sketch rows and one 33.25 x 46.8 um header
-store). At the required 53% start utilization the core needs about 10,500 um2. A
-tile of 1.4:1 with four partitions in a column and a narrow strip makes the partition
-wide and low, about 166 x 64 um. With 8 um channels, a 6 um west margin with rows for
-the input buffers and 4 um margins elsewhere, the tile is about 208 x 290 um and the
-strip about 32 um wide. These figures are redone from the first synthesis in the run
-records.
+The plan assumed about 24,000 cells of 0.12 um2 for a partition. The first synthesis
+at NUM_QUEUES = 8 gave 33,242 cells and 4,650 um2 of cells beside 2,680 um2 of
+macros (four 8.36 x 33.6 um sketch rows and one 33.25 x 46.8 um header store), so
+the floorplan was derived again from it (runs, NUM_QUEUES from the first synthesis).
+At the required 53% start utilization, with flops counted at their scan size, the
+partition's core needs about 15,800 um2. A 1.4:1 tile with a column of four
+partitions and an east strip keeps the partition wide and low:
+
+==========================  ==================  =========================================
+Quantity                    Value               Derivation
+==========================  ==================  =========================================
+partition die               203.904 x 77.760    15,800 um2 at about 2.6:1, on the 1.728 um
+                                                placement grid in x and 2.16 um in y
+tile die                    247.104 x 347.760   aspect 1.407
+channel between partitions  8.64 um             four rows, under the 12 um limit
+west margin                 6.912 um            rows for the input buffers
+north margin                4.32 um
+south margin                6.48 um             the rest of the height
+strip                       36.3 um             the top's 13,400 cells at about 45%, beside
+                                                the two 16.72 x 42 um hold-off macros
+==========================  ==================  =========================================
 
 In each partition the west port registers and hashes sit at the west edge. The four
 sketch macros stand as two pairs, each pair facing a shared logic island with its
@@ -322,10 +337,11 @@ Power
 -----
 
 Rails are on M1 and M2 with straps on M5 and M6 in the partitions (supply pins on
-M6), and M7, M8 and M9 straps at the top. The top's M7 supply is bundles of
-minimum-width wires on the three free tracks of each four, over the partitions' M6
-pins, because a wide M7 strap needs 0.072 um spacing, which no gap between reserved
-tracks allows. M8 and M9 carry wide straps on every bump row and column. Bumps for
+M6), and M7, M8 and M9 straps at the top. The top's M7 supply is minimum-width wires on free
+tracks, over the partitions' M6 pins, because a wide M7 strap needs 0.072 um spacing,
+which no gap between reserved tracks allows. The grid generator drops a stripe that
+has neighbours on both adjacent tracks, so each bundle takes tracks 4k+1 and 4k+3 of
+a group of four, with a VDD bundle every 10.752 um and VSS halfway between. M8 and M9 carry wide straps on every bump row and column. Bumps for
 VDD and VSS each stand on a 40 um grid, offset by 20 um. The 2.5% static drop is
 shared as 1.5% for the top and 1.0% for each partition. Each 1R1W macro draws 3 mW
 and each single-port macro 4 mW in the analysis.
@@ -339,7 +355,7 @@ routed database, with zero violations allowed:
 - clock trunks above the last buffer level on M5 and M6 in partitions, M6 and M7 at
   the top,
 - one site of placement padding on each side of every cell with five or more signal
-  pins,
+  pins, the clock pin counted as a signal pin (so every scan flop is padded),
 - every fourth M7 track of the tile's grid (index 0 mod 4 from the die's west edge)
   free of any shape, supply included.
 
@@ -368,9 +384,29 @@ Port registers                             within 5% of the period or 30 ps of t
                                            mean clock arrival
 =========================================  ==========================================
 
+Synthesis builds the sketch loop's bypass, increment and merge from 13 cells of about
+423 ps at the slow corner, well over the 185 ps of logic budgeted above. That leaves
+about 224 ps for wires, OCV and skew, and placed timing of the partition meets it.
+
+Port budgets
+------------
+
 The partition's port budgets follow from these. A west input reaches the partition
 through one top buffer and at most about 20 um of wire, so the partition's inputs
 get an input delay of 380 + 100 = 480 ps. An east output leaves through at most
 about 40 um of strip and one top buffer, so the partition's outputs get an output
 delay of 425 + 100 = 525 ps. The notification and register signals between a
 partition and the strip get 50% of the period on each side.
+
+Timing exceptions
+-----------------
+
+The clocks are asynchronous. Every path between them is a toggle through a
+``jcp_sync`` synchronizer, or request and answer registers that stay stable until the
+toggle has been seen, so these paths keep a bound of one core period
+(``set_max_delay -ignore_clock_latency 943``) and have no hold check. In the sign-off
+modes ``scan_en`` is held by case analysis, 0 in ``func`` and 1 in ``shift``. Only the
+implementation flow, which leaves ``scan_en`` free so that shift paths get hold repair,
+gives its paths ten core cycles for setup. That relaxation is safe because the tester
+changes ``scan_en`` only around shift, which runs at 10 ns, and it never reaches the
+sign-off timing, which judges both modes with the pin held.

@@ -22,7 +22,7 @@ model = ["models/fakeram7_64x256.sv"]
 name = "jcp_partition"
 lef = "build/partition/abstract/jcp_partition.lef"
 gds = "build/partition/final.gds"
-lib = { slow = "build/partition/abstract/jcp_partition_slow.lib", fast = "build/partition/abstract/jcp_partition_fast.lib" }
+lib = { slow = "build/partition/abstract/jcp_partition_slow.lib", typical = "build/partition/abstract/jcp_partition_typical.lib", fast = "build/partition/abstract/jcp_partition_fast.lib" }
 
 [[mode]]
 name = "func"
