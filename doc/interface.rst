@@ -377,7 +377,11 @@ frame whose first byte arrives then is handled when the byte before it, seen dur
 the reset, was idle.
 
 An access that was started before either reset is either done before that reset
-ends or never done. Its frame returns error. An access is never done twice.
+ends or never done, and never done twice. In a ring reset alone an access that the
+node had started (byte 7 of a write or byte 2 of a read arrived at least three ring
+edges before the node's reset edge) is done exactly once, and its frame is lost at
+the output. In a core reset its frame returns error. A ring reset lasts longer than
+the round trip of an acknowledge, so the first frame after it finds the node free.
 
 Scan
 ----

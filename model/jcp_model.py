@@ -709,19 +709,36 @@ def simulate(core, ring, num_queues=8, write_at="high", pipelined_lookup=True,
     for frame in frames:
         edges = range(frame.start, frame.start + len(frame.data))
         reset_edges = [e for e in edges if ring_in_reset(e)]
-        frame_cut = any(ring_in_reset(e) for e in range(frame.start, edges[-1] + RING_LATENCY))
-        if reset_edges:
+        if ring_in_reset(frame.start):
             if len(reset_edges) != len(frame.data):
                 raise AssertionError(f"ring frame at {frame.start} straddles the end of a reset")
             continue
         if not frame.mine:
             continue
-        if frame_cut:
-            raise AssertionError(f"frame for this node at {frame.start} is cut by a ring reset")
         if last_start is not None and frame.start < last_start + access_guard:
             raise AssertionError(f"frame at {frame.start} may find the node busy")
-        if frame.short:
-            last_start = frame.start + 2
+
+        # A ring reset that cuts the frame keeps the access only when its last needed
+        # byte came at least three edges before the node's reset edge. The request and
+        # its toggle then hold through the reset, so the core side does the access once
+        # and the answer is lost with the frame. An access whose byte came in the two
+        # edges before the reset edge may or may not have started, so it is refused.
+        cut = next((e for e in range(frame.start, edges[-1] + RING_LATENCY)
+                    if ring_in_reset(e)), None)
+        seen = len(frame.data) if cut is None else min(len(frame.data), cut - frame.start)
+        if not all(ring_in_reset(e) for e in edges[seen:]):
+            raise AssertionError(f"ring frame at {frame.start} spans a whole ring reset")
+        if seen < 8:
+            if cut is None:
+                last_start = frame.start + 2
+            elif 2 <= seen < len(frame.data):
+                needed = 7 if frame.data[1] >> 7 & 1 else 2
+                if needed >= seen - 2 and needed < seen:
+                    raise AssertionError(f"frame for this node at {frame.start} is cut "
+                                         f"too close to its access")
+                if needed < seen:
+                    raise AssertionError(f"read at {frame.start} is started and then cut by "
+                                         f"a ring reset, which the cases do not cover")
             continue
         control = frame.data[1]
         write = control >> 7 & 1
@@ -730,6 +747,9 @@ def simulate(core, ring, num_queues=8, write_at="high", pipelined_lookup=True,
         data = int.from_bytes(bytes(frame.data[3:7]), "little")
         start = frame.start + (7 if write else 2)
         last_start = start
+        if cut is not None and start > cut - 3:
+            raise AssertionError(f"frame for this node at {frame.start} is cut too close to "
+                                 f"its access")
         if unit > 4:
             frame.status = 3
             continue

@@ -19,12 +19,54 @@ routing, GDS and the full sign-off run are still open (see Status).
 Targets and results
 -------------------
 
-@@TARGETS@@
+Figures are from commit 76c4a2f: the bench, coverage and mutant runs of the
+sign-off command (runs/function.rst) and `make partition-place tile-place`
+(runs/placement.rst). Placement figures are at the slow corner with ideal clocks.
+
+| Target | Specification | Measured | State |
+|---|---|---|---|
+| clk_core at SS, 0.63 V, 100 C | 943 ps | partition WNS +6.45 ps, tile WNS -3.11 ps after placement | open: clock trees and routing not run |
+| descriptor latency | exactly 10 cycles | 10 to 10 (bench) | met |
+| throughput | 4 descriptors per cycle per tile | 4.000 (bench) | met |
+| notification stream | at most one frame per 3 cycles | 0.333 frames per cycle sustained (bench) | met |
+| queues per partition | 8 to 24 | 8, chosen from the cell count (runs/num_queues.rst) | met |
+| cells per partition | about 24,000 | 33,168 placed | 38% over the estimate, see runs/num_queues.rst |
+| cells at the top | about 12,000 | 15,804 placed, port buffers included | over the estimate |
+| SRAM macros | 22 | 22 (5 per partition, 2 at the top) | met |
+| partition utilization at the floorplan | 53% | 52.6% | met |
+| tile outline | 1.4:1, channels at most 12 um | 247.1 x 347.8 um (1.407), 8.64 um channels | met |
+| SLVT share | at most 25% | partition 5.3%, tile 7.1% after placement | met so far |
+| manufacturability rules | zero violations on the routed database | padding and M7 tracks clean after placement | open: no routed database |
+| static IR drop | 1.0% partition, 1.5% top | not run | open |
+| coverage | 90% of lines and branches | tile 99.5% / 98.9%, partition 99.1% / 98.6% | met |
+| mutants | 85% of 30, 70% of 20 in control | tile 27/30 and 20/20, partition 29/30 and 19/20 | met |
+| sign-off | SIGNOFF PASS at every level | function checks and early checks only | not signed off |
 
 Status
 ------
 
-@@STATUS@@
+Closed: the specification and interface (doc/), the Python reference model, the RTL
+of both levels at full size with NUM_QUEUES = 8, the vector testbench with ten runs,
+constraints by mode, and the team's flow through detailed placement of the partition
+and of the tile on the partition's abstract. The sign-off command's lock, design,
+bench, coverage and mutant checks pass at both levels, and its early checks pass on
+the placed partition and the synthesized tile.
+
+Open, in the order we expect to close them:
+
+- clock trees (partition trunk on M5 and M6, top trunk on M6 and M7, balanced to the
+  partition's insertion delay), hold repair, routing, fill and GDS of both levels;
+- the partition's routed abstract and timing views, and the hand-off views (GDS, LEF,
+  Liberty, netlist, SPEF, SDC) from make;
+- the whole `signoff run` at both levels, with its misses listed in signoff/pending;
+- the project's own checks on the routed databases: the manufacturability rules
+  report, flat timing across the hierarchy, the scan shift simulation through every
+  chain, and the implementation targets (runs of these scripts on placed databases
+  are in runs/);
+- IR drop with the bump sources and the split of 1.5% top and 1.0% partition;
+- RTL freeze, which is not declared yet.
+
+The design is not signed off.
 
 Running it
 ----------
