@@ -76,7 +76,9 @@ vectors match their generator, runs the four-state reset simulation, runs the
 sign-off command's lock, design, bench, coverage and mutant checks at both levels,
 takes the partition through global placement with the flow's own checks, and runs
 the sign-off command's early checks at both levels. It ends with a line
-`N passed, N failed`.
+`N passed, N failed`. On a clean clone of commit 70666da it took 1,705 s (28
+minutes), most of it in the early check of the tile, which needs the partition's
+abstract and the tile's synthesis (919 s).
 
 Other targets:
 
