@@ -63,6 +63,10 @@ Open, in the order we expect to close them:
   report, flat timing across the hierarchy, the scan shift simulation through every
   chain, and the implementation targets (runs of these scripts on placed databases
   are in runs/);
+- the tile's scan chains: the scan shift simulation of the placed tile confirms only
+  the clk_ring chain (runs/own_scripts.rst), and the cause is not found yet;
+- flat timing across the hierarchy, which reads -35.3 ps of setup at the slow corner
+  with ideal clocks where each level alone meets its budget;
 - IR drop with the bump sources and the split of 1.5% top and 1.0% partition;
 - RTL freeze, which is not declared yet.
 
