@@ -51,11 +51,14 @@ staging read started while a write is due (tile)     the staging conflict in all
 ===================================================  =========================================
 
 =========================  ==============  ================  ==========
-Run (commit 70666da)       Mutants         Control mutants   Coverage
+Run                        Mutants         Control mutants   Coverage
 =========================  ==============  ================  ==========
 tile                       27 of 30        20 of 20          99.5% lines, 98.9% branches
 partition                  29 of 30        19 of 20          99.1% lines, 98.6% branches
 =========================  ==============  ================  ==========
+
+The figures are from the working tree of commit 70666da and again, unchanged, from
+`make ci-function` on a clean clone of commit 309638f.
 
 Five survivors remain, and we believe that no test at the ports can catch them:
 

@@ -19,9 +19,10 @@ routing, GDS and the full sign-off run are still open (see Status).
 Targets and results
 -------------------
 
-Figures are from commit 76c4a2f: the bench, coverage and mutant runs of the
-sign-off command (runs/function.rst) and `make partition-place tile-place`
-(runs/placement.rst). Placement figures are at the slow corner with ideal clocks.
+Bench, coverage and mutant figures are from `make ci-function` on a clean clone of
+commit 309638f (runs/function.rst). Placement figures are from `make partition-place
+tile-place` at commit 76c4a2f (runs/placement.rst), at the slow corner with ideal
+clocks. Later commits changed only documents and the project's own scripts.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
