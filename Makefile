@@ -20,7 +20,7 @@ TIMING_DRIVEN := 1
 
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 ODB_PYTHON := openroad -python -exit -no_splash
-YOSYS := yosys -m slang -q
+YOSYS := yosys -q
 
 RTL := $(sort $(wildcard rtl/*.sv))
 ABSTRACT := $(BUILD)/partition/abstract
@@ -57,7 +57,9 @@ LOG = > $(STAGE_LOG) 2>&1 || { tail -20 $(STAGE_LOG); exit 1; }
 QUIET = > /dev/null || { tail -20 $(STAGE_LOG); exit 1; }
 OPENROAD_STAGE = $(LEVEL_ENV) $(OPENROAD) -log $(STAGE_LOG)
 PYTHON_STAGE = $(LEVEL_ENV) $(ODB_PYTHON)
-TCL_FLOW := flow/kit.tcl flow/rules.tcl
+# The tile's OpenROAD stages read the partition's abstract, so it counts as their input
+LEVEL_INPUTS_tile = $(ABSTRACT)/jcp_partition.lef $(ABSTRACT)/jcp_partition_slow.lib $(ABSTRACT)/jcp_partition_fast.lib
+TCL_FLOW = flow/kit.tcl flow/rules.tcl $(LEVEL_INPUTS_$*)
 
 .PHONY: FORCE
 FORCE:
@@ -130,9 +132,38 @@ $(BUILD)/%/placed.stamp: $(BUILD)/%/repair.stamp FORCE
 	$(call stage,flow/detail_place.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/repair.odb,$(BUILD)/$*/placed.odb,\
 	  $(OPENROAD_STAGE) flow/detail_place.tcl $(QUIET))
 
-# The placed partition's abstract: LEF and one timing view per corner, each in its own session
-$(BUILD)/%/abstract.stamp: $(BUILD)/%/placed.stamp FORCE
-	$(call stage,flow/abstract.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/placed.odb,$(ABSTRACT)/jcp_$*_typical.lib,\
+# Clock tree with setup and hold repair, global routing with repair and antennas,
+# detailed routing, then fillers, extraction and the level's netlist, DEF and SPEF
+$(BUILD)/%/cts.stamp: $(BUILD)/%/placed.stamp FORCE
+	$(call stage,flow/cts.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/placed.odb,$(BUILD)/$*/cts.odb,\
+	  $(OPENROAD_STAGE) flow/cts.tcl $(QUIET))
+$(BUILD)/%/groute.stamp: $(BUILD)/%/cts.stamp FORCE
+	$(call stage,flow/groute.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/cts.odb,$(BUILD)/$*/groute.odb,\
+	  $(OPENROAD_STAGE) flow/groute.tcl $(QUIET))
+$(BUILD)/%/routed.stamp: $(BUILD)/%/groute.stamp FORCE
+	$(call stage,flow/droute.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/groute.odb,$(BUILD)/$*/routed.odb,\
+	  $(OPENROAD_STAGE) flow/droute.tcl $(QUIET))
+$(BUILD)/%/final.stamp: $(BUILD)/%/routed.stamp FORCE
+	$(call stage,flow/final.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/routed.odb,$(BUILD)/$*/final.odb,\
+	  $(OPENROAD_STAGE) flow/final.tcl $(QUIET))
+
+# GDS: the DEF streamed by KLayout with the platform's layer map, merged with the cells'
+# and the partition's GDS. The kit's SRAM views have no layout, so they stay empty cells.
+PLATFORM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_128x64 fakeram7_64x256 fakeram_256x64,$(PLATFORM)/lef/$(macro).lef)
+PLATFORM_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS_partition := $(PLATFORM_LEFS)
+GDS_LEFS_tile := $(PLATFORM_LEFS) $(ABSTRACT)/jcp_partition.lef
+GDS_FILES_partition := $(PLATFORM_GDS)
+GDS_FILES_tile := $(PLATFORM_GDS) $(BUILD)/partition/final.gds
+$(BUILD)/%/gds.stamp: $(BUILD)/%/final.stamp FORCE
+	$(call stage,flow/gds.sh $(BUILD)/$*/final.def $(GDS_FILES_$*),$(BUILD)/$*/final.gds,\
+	  LEVEL=$* BUILD_DIR=$(BUILD)/$* LEFS="$(GDS_LEFS_$*)" GDS_FILES="$(GDS_FILES_$*)" flow/gds.sh $(LOG))
+
+# The routed partition's abstract: LEF and one timing view per corner, each in its own session
+$(BUILD)/%/abstract.stamp: $(BUILD)/%/final.stamp FORCE
+	$(call stage,flow/abstract.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/final.odb $(BUILD)/$*/final.spef,$(ABSTRACT)/jcp_$*_typical.lib,\
 	  for corner in slow typical fast; do \
 	    $(LEVEL_ENV) CORNER=$$corner TIMING_VIEW=1 $(OPENROAD) -log $(BUILD)/$*/abstract_$$corner.log \
 	      flow/abstract.tcl > /dev/null; \
@@ -147,13 +178,27 @@ $(BUILD)/%/checks.stamp: $(BUILD)/%/$(CHECK_STAGE).stamp FORCE
 	  $(LEVEL_ENV) CHECK_DB=$(BUILD)/$*/$(CHECK_STAGE).odb $(ODB_PYTHON) scripts/check_floorplan.py)
 
 # Targets by level and stage
-STAGES := synth floorplan macros pins taps pdn tracks scan place_initial stitched gplace repair placed
+STAGES := synth floorplan macros pins taps pdn tracks scan place_initial stitched gplace repair placed \
+  cts groute routed final gds
 $(foreach level,partition tile,$(foreach stage,$(STAGES),\
   $(eval .PHONY: $(level)-$(stage))$(eval $(level)-$(stage): $(BUILD)/$(level)/$(stage).stamp)))
-.PHONY: partition-place tile-place partition-abstract partition-check tile-check ci-flow clean
+.PHONY: partition-place tile-place partition-route tile-route partition-abstract partition-check tile-check \
+  ci-flow views clean
 partition-place: partition-placed
 tile-place: tile-placed
+partition-route: partition-gds
+tile-route: tile-gds
 partition-abstract: $(BUILD)/partition/abstract.stamp
+
+# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+VIEWS := $(BUILD)/views
+views: $(BUILD)/partition/gds.stamp $(BUILD)/partition/abstract.stamp $(BUILD)/tile/gds.stamp
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/partition $(VIEWS)/tile
+	cp $(BUILD)/partition/final.gds $(BUILD)/partition/final.v $(BUILD)/partition/final.spef \
+	  $(ABSTRACT)/jcp_partition.lef $(ABSTRACT)/jcp_partition_*.lib constraints/partition.sdc $(VIEWS)/partition/
+	cp $(BUILD)/tile/final.gds $(BUILD)/tile/final.v $(BUILD)/tile/final.spef constraints/tile.sdc $(VIEWS)/tile/
+	LEF_DB=$(BUILD)/tile/final.odb LEF_OUT=$(VIEWS)/tile/jcp_tile.lef $(OPENROAD) flow/lef.tcl > $(BUILD)/tile/lef.log
+	ls -l $(VIEWS)/partition $(VIEWS)/tile
 partition-check: $(BUILD)/partition/checks.stamp
 tile-check: $(BUILD)/tile/checks.stamp
 
@@ -165,6 +210,7 @@ ci-flow:
 
 # The whole CI run, step by step
 include ci.mk
+include signoff.mk
 
 clean:
 	rm -rf $(BUILD)/partition $(BUILD)/tile $(BUILD)/kit $(BUILD)/kit.stamp

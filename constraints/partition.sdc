@@ -33,11 +33,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Drivers and loads
-# The clock driver stays out of the timing views, because write_timing_model would add
-# its delay to every arc of the abstract.
+# No driver is set while the timing views are written, because write_timing_model would
+# add its delay to every arc of the abstract; the tile's own drivers stand in for it there.
 set data_inputs [get_ports {rst_core_n desc_in_* hdr_in_* cn_grant cn_drop cfg_valid cfg_write cfg_addr* cfg_wdata* scan_en scan_in*}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
 if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk_core]
 }
 set_load 5 [all_outputs]
@@ -65,6 +65,10 @@ if {$mode eq "func"} {
   set_output_delay {*}$outside -max 525 $east_outputs
   set_input_delay {*}$outside -max $half $strip_inputs
   set_output_delay {*}$outside -max $half $strip_outputs
+  # Scan inputs arrive later than half the period: the tile's own budget is half the
+  # period at its port, and the strip adds up to about 70 ps to the first partition. The
+  # kit's scan flops time SI at scan_en = 0 too, so these paths are timed in this mode.
+  set_input_delay {*}$outside -max [expr {$half + 120}] [get_ports scan_in*]
 } else {
   set_input_delay {*}$outside -max $half [concat $west_inputs $strip_inputs]
   set_output_delay {*}$outside -max $half [concat $east_outputs $strip_outputs]

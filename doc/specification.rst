@@ -333,6 +333,13 @@ leaves. The top's tree is balanced to the partitions' insertion delay from their
 timing models. Macro clock pins join the register tree. Clock gates are
 ``jcp_clock_gate`` wrappers around the kit's ICG with the test enable on scan_en.
 
+The tree builder would put the SRAMs on a tree of their own, clocked well ahead of the
+registers, so their clock pins are taken off before the tree is built. Afterwards each
+SRAM gets a buffer of its own just outside its pin edge, driven from the register tree
+two levels above the leaf buffer nearest its pins. The SRAM then launches its read data
+a little ahead of the gated sketch-row registers that take it, which helps the sketch
+loop, and its own pin load stays off the leaf nets.
+
 Power
 -----
 
@@ -396,7 +403,11 @@ through one top buffer and at most about 20 um of wire, so the partition's input
 get an input delay of 380 + 100 = 480 ps. An east output leaves through at most
 about 40 um of strip and one top buffer, so the partition's outputs get an output
 delay of 425 + 100 = 525 ps. The notification and register signals between a
-partition and the strip get 50% of the period on each side.
+partition and the strip get 50% of the period on each side. The scan inputs are the
+exception in ``func``: the tile's own budget puts them at half the period at its
+port, and the strip adds up to about 70 ps before the first partition, so the
+partition takes them at half the period plus 120 ps. The kit's scan flops time SI
+with scan_en at 0 as well, so these paths are timed in that mode.
 
 Timing exceptions
 -----------------

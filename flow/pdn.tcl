@@ -46,8 +46,11 @@ if {$level eq "partition"} {
   }
 
   # M8 and M9 straps on every bump row and column: VDD bumps at 20 + 40k um, VSS at 40k
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 18.4 -pitch 40 -offset [expr {20 - 0.8 - 1.08}]
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40 -offset [expr {20 - 0.8 - 1.08}]
+  # pdngen measures the offset to the strap's centre and starts with ground unless told
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 18.4 -pitch 40 -offset [expr {20 - 1.08}] \
+    -starts_with POWER
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40 -offset [expr {20 - 1.08}] \
+    -starts_with POWER
 
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}

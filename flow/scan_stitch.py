@@ -79,6 +79,10 @@ def drive_port(name, net):
                 if iterm.getInst().getMaster().getName().startswith("TIE"):
                     odb.dbInst.destroy(iterm.getInst())
             odb.dbNet.destroy(old)
+        elif old.getName() == name:
+            # A net that kept the port's name would be written as the port itself, with
+            # two drivers, once the port has moved to the chain's last output
+            old.rename(name.replace("[", "_").replace("]", "") + "_chain")
     bterm.connect(net)
 
 

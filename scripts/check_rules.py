@@ -96,6 +96,8 @@ if not clock_ports:
 elif routed == 0:
     results.append(("clock trunks", None,
                     f"the database has no routed wires ({len(trunks)} trunk nets), nothing to check"))
+elif not trunks:
+    results.append(("clock trunks", None, "no buffered clock tree, so no trunk net to check"))
 else:
     offenders = []
     off_length = 0
@@ -195,9 +197,12 @@ for net in block.getNets():
     if wire is not None:
         for layer, shape in wire_shapes(wire):
             if shape.isVia():
-                for via_box in odb.dbShape_getViaBoxes(shape):
-                    if via_box.getTechLayer() == m7:
-                        take("via", net.getName(), via_box)
+                # The via's own boxes, moved to where its outline stands
+                via = shape.getTechVia() or shape.getVia()
+                shift = shape.xMin() - via.getBBox().xMin()
+                for box in via.getBoxes():
+                    if box.getTechLayer() == m7 and on_reserved(box.xMin() + shift, box.xMax() + shift):
+                        shapes.append(("via", net.getName(), box.xMin() + shift, box.xMax() + shift))
             elif layer == m7:
                 take("wire", net.getName(), shape)
     for swire in net.getSWires():

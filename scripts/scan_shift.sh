@@ -45,10 +45,23 @@ for db in $databases; do
     *) echo "Note: $db is not routed" ;;
   esac
   netlist=$out_dir/$(basename "$(dirname "$db")")_$(basename "$db" .odb).v
-  echo "read_db $db
-write_verilog $netlist" > "$out_dir/write_netlist.tcl"
+
+  # A net that keeps a port's name after the port has moved to another net becomes that
+  # port in the Verilog, with two drivers, and its chain then reads unknown
+  cat > "$out_dir/write_netlist.tcl" << TCL
+read_db $db
+set block [ord::get_db_block]
+foreach net [\$block getNets] {
+  set port [\$block findBTerm [\$net getName]]
+  if {\$port ne "NULL" && [\$port getNet] ne \$net} {
+    puts "Note: net [\$net getName] is not on the port of its name, and the netlist merges the two"
+  }
+}
+write_verilog $netlist
+TCL
   openroad -exit -no_init -no_splash "$out_dir/write_netlist.tcl" > "$out_dir/write_netlist.log" 2>&1 ||
     { cat "$out_dir/write_netlist.log"; fail "could not write the netlist of $db"; }
+  grep '^Note' "$out_dir/write_netlist.log" || true
   netlists="$netlists $netlist"
 done
 

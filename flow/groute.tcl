@@ -1,0 +1,44 @@
+# Global routing, timing repair on its parasitics, antenna repair
+source flow/kit.tcl
+
+set ::clock_tree_built 1
+open_stage $build_dir/cts.odb
+source flow/rules.tcl
+
+set reports $build_dir/reports
+file mkdir $reports
+
+# Clock nets first and on their trunk layers (set_wire_models); a fifth of each signal
+# layer's capacity kept back for the detailed router
+set_global_routing_layer_adjustment [join $signal_layers -] 0.2
+set_macro_extension 2
+global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion.rpt \
+  -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair on global-route parasitics; the router follows the moved and new cells
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 8 -allow_setup_violations
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_final.rpt
+
+# Antennas: diodes where a long net's gate area calls for them
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/groute_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/groute_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+write_guides $build_dir/groute.guide
+save_stage groute

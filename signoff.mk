@@ -1,0 +1,32 @@
+# Sign-off of both levels from a clean checkout: layout and views, the sign-off command
+# on the partition and then the tile, and the project's own checks
+.PHONY: signoff signoff-partition signoff-tile own-rules own-implementation own-flat own-scan-partition \
+  own-scan-tile
+
+SIGNOFF_STEPS := views signoff-partition signoff-tile own-rules own-implementation own-flat \
+  own-scan-partition own-scan-tile ci-fourstate
+
+signoff:
+	@begin=$$(date +%s); \
+	bash scripts/ci_steps.sh $(SIGNOFF_STEPS); status=$$?; \
+	echo "make signoff took $$(( $$(date +%s) - begin )) s"; exit $$status
+
+# Whole runs; the tile's levels check reads the partition's report in build/signoff
+signoff-partition:
+	signoff run signoff/partition.toml
+signoff-tile:
+	signoff run signoff/tile.toml
+
+own-rules:
+	status=0; \
+	for level in partition tile; do \
+	  $(ODB_PYTHON) scripts/check_rules.py $(BUILD)/$$level/final.odb || status=1; \
+	done; exit $$status
+own-implementation:
+	$(ODB_PYTHON) scripts/check_implementation.py $(BUILD)/partition/final.odb $(BUILD)/tile/final.odb
+own-flat:
+	openroad -exit -no_init -no_splash scripts/flat_timing.tcl
+own-scan-partition:
+	bash scripts/scan_shift.sh partition
+own-scan-tile:
+	bash scripts/scan_shift.sh tile
