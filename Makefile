@@ -133,7 +133,8 @@ $(BUILD)/%/placed.stamp: $(BUILD)/%/repair.stamp FORCE
 	  $(OPENROAD_STAGE) flow/detail_place.tcl $(QUIET))
 
 # Clock tree with setup and hold repair, global routing with repair and antennas,
-# detailed routing, then fillers, extraction and the level's netlist, DEF and SPEF
+# detailed routing, an ECO on the routed database, then fillers, extraction and the
+# level's netlist, DEF and SPEF
 $(BUILD)/%/cts.stamp: $(BUILD)/%/placed.stamp FORCE
 	$(call stage,flow/cts.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/placed.odb,$(BUILD)/$*/cts.odb,\
 	  $(OPENROAD_STAGE) flow/cts.tcl $(QUIET))
@@ -143,8 +144,11 @@ $(BUILD)/%/groute.stamp: $(BUILD)/%/cts.stamp FORCE
 $(BUILD)/%/routed.stamp: $(BUILD)/%/groute.stamp FORCE
 	$(call stage,flow/droute.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/groute.odb,$(BUILD)/$*/routed.odb,\
 	  $(OPENROAD_STAGE) flow/droute.tcl $(QUIET))
-$(BUILD)/%/final.stamp: $(BUILD)/%/routed.stamp FORCE
-	$(call stage,flow/final.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/routed.odb,$(BUILD)/$*/final.odb,\
+$(BUILD)/%/eco.stamp: $(BUILD)/%/routed.stamp FORCE
+	$(call stage,flow/eco.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/routed.odb,$(BUILD)/$*/eco.odb,\
+	  $(OPENROAD_STAGE) flow/eco.tcl $(QUIET))
+$(BUILD)/%/final.stamp: $(BUILD)/%/eco.stamp FORCE
+	$(call stage,flow/final.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/eco.odb,$(BUILD)/$*/final.odb,\
 	  $(OPENROAD_STAGE) flow/final.tcl $(QUIET))
 
 # GDS: the DEF streamed by KLayout with the platform's layer map, merged with the cells'
@@ -179,7 +183,7 @@ $(BUILD)/%/checks.stamp: $(BUILD)/%/$(CHECK_STAGE).stamp FORCE
 
 # Targets by level and stage
 STAGES := synth floorplan macros pins taps pdn tracks scan place_initial stitched gplace repair placed \
-  cts groute routed final gds
+  cts groute routed eco final gds
 $(foreach level,partition tile,$(foreach stage,$(STAGES),\
   $(eval .PHONY: $(level)-$(stage))$(eval $(level)-$(stage): $(BUILD)/$(level)/$(stage).stamp)))
 .PHONY: partition-place tile-place partition-route tile-route partition-abstract partition-check tile-check \

@@ -50,7 +50,9 @@ proc leaf_nets {root} {
         continue
       }
       set name [[[$iterm getInst] getMaster] getName]
-      if {[string match BUF* $name] || [string match INV* $name] || [string match ICG* $name]} {
+      # Buffers only: a leaf below a clock gate carries another enable's clock, and one
+      # below an inverter the other edge
+      if {[string match BUF* $name]} {
         foreach out [[$iterm getInst] getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend queue [$out getNet]
@@ -101,9 +103,12 @@ foreach pair $sram_clock_pins {
     set source $root
     if {$best ne ""} {
       set source [[[$best getInst] findITerm A] getNet]
-      # Two levels further up: the SRAM then launches its read data ahead of the gated
-      # registers that take it, which are clocked earlier than the plain register tree
-      for {set level 0} {$level < 2} {incr level} {
+      # In the partition two levels further up: the SRAM then launches its read data
+      # ahead of the gated registers that take it, which are clocked earlier than the
+      # plain register tree. The tile's register tree is shallow, so there the leaf
+      # buffer's own input serves.
+      set levels [expr {$level eq "partition" ? 2 : 0}]
+      for {set step 0} {$step < $levels && $source ne $root} {incr step} {
         set driver [net_driver $source]
         if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
           break
@@ -149,7 +154,7 @@ report_worst_slack -min
 # Setup first, then hold with a margin for the flat timing across the hierarchy, which
 # reads hold inside a block a few ps worse than the block alone
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 8 -allow_setup_violations
+repair_timing -hold -hold_margin 8 -allow_setup_violations -max_buffer_percent 40
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -2,11 +2,17 @@
 source flow/kit.tcl
 
 set ::clock_tree_built 1
-open_stage $build_dir/routed.odb
+open_stage $build_dir/eco.odb
 
-# Decoupling cells first, then fillers down to half a site
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
-  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Decoupling cells first, then fillers down to half a site, in each Vt flavour so that
+# every gap gets the implant of its neighbours
+set fillers {}
+foreach vt $vt_flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
@@ -22,11 +28,8 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded >
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
 report_clock_skew > $reports/final_skew.rpt
-foreach corner {slow fast} {
-  puts "Corner $corner"
-  report_worst_slack -max -corner $corner
-  report_worst_slack -min -corner $corner
-}
+report_worst_slack -max
+report_worst_slack -min
 report_tns
 report_design_area
 

@@ -23,7 +23,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 8 -allow_setup_violations
+repair_timing -hold -hold_margin 8 -allow_setup_violations -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_final.rpt
 

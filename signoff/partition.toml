@@ -19,6 +19,12 @@ model = ["models/fakeram7_64x256.sv"]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
 
+# Unread upper write-data bits
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no writable partition field reaches above bit 19 (Jerboa-CP interface, Partition registers), so write-data bits 20 to 31 are not read"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/partition.sdc"]
