@@ -165,11 +165,16 @@ $(BUILD)/%/gds.stamp: $(BUILD)/%/final.stamp FORCE
 	$(call stage,flow/gds.sh $(BUILD)/$*/final.def $(GDS_FILES_$*),$(BUILD)/$*/final.gds,\
 	  LEVEL=$* BUILD_DIR=$(BUILD)/$* LEFS="$(GDS_LEFS_$*)" GDS_FILES="$(GDS_FILES_$*)" flow/gds.sh $(LOG))
 
-# The routed partition's abstract: LEF and one timing view per corner, each in its own session
-$(BUILD)/%/abstract.stamp: $(BUILD)/%/final.stamp FORCE
-	$(call stage,flow/abstract.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/final.odb $(BUILD)/$*/final.spef,$(ABSTRACT)/jcp_$*_typical.lib,\
+# The partition's abstract: LEF and one timing view per corner, each in its own session.
+# It comes from the routed database with extracted parasitics; CI's early checks take it
+# from the placed database (ABSTRACT_SOURCE=placed), with ideal clocks.
+ABSTRACT_SOURCE := final
+$(BUILD)/%/abstract.stamp: $(BUILD)/%/$(ABSTRACT_SOURCE).stamp FORCE
+	$(call stage,flow/abstract.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/$(ABSTRACT_SOURCE).odb \
+	    <(echo ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)),$(ABSTRACT)/jcp_$*_typical.lib,\
 	  for corner in slow typical fast; do \
-	    $(LEVEL_ENV) CORNER=$$corner TIMING_VIEW=1 $(OPENROAD) -log $(BUILD)/$*/abstract_$$corner.log \
+	    $(LEVEL_ENV) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNER=$$corner TIMING_VIEW=1 \
+	      $(OPENROAD) -log $(BUILD)/$*/abstract_$$corner.log \
 	      flow/abstract.tcl > /dev/null; \
 	  done)
 

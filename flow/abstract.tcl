@@ -1,4 +1,4 @@
-# Abstract of the routed partition for the tile: its LEF, and the timing view of one corner
+# Abstract of the partition for the tile: its LEF, and the timing view of one corner
 source flow/kit.tcl
 
 set corner $::env(CORNER)
@@ -7,10 +7,17 @@ file mkdir $abstract_dir
 
 # One corner a session, or the fast view takes the slow clock-to-output
 read_libraries [list $corner]
-read_db $build_dir/final.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-read_spef $build_dir/final.spef
+if {$::env(ABSTRACT_SOURCE) eq "final"} {
+  read_db $build_dir/final.odb
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  read_spef $build_dir/final.spef
+} else {
+  read_db $build_dir/placed.odb
+  read_sdc $::env(SDC)
+  set_wire_models
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name jcp_partition_$corner -cell_name jcp_partition \
   $abstract_dir/jcp_partition_$corner.lib

@@ -154,7 +154,11 @@ report_worst_slack -min
 # Setup first, then hold with a margin for the flat timing across the hierarchy, which
 # reads hold inside a block a few ps worse than the block alone
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 8 -allow_setup_violations -max_buffer_percent 40
+# Hold repair can run out of buffers where the tree is badly skewed (RSZ-0060). The
+# stage then goes on with what was inserted, and the reports show what is left.
+if {[catch {repair_timing -hold -hold_margin 8 -allow_setup_violations -max_buffer_percent 40} message]} {
+  puts "Hold repair stopped: $message"
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -23,7 +23,11 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 8 -allow_setup_violations -max_buffer_percent 40
+# Hold repair can run out of buffers where the tree is badly skewed (RSZ-0060). The
+# stage then goes on with what was inserted, and the reports show what is left.
+if {[catch {repair_timing -hold -hold_margin 8 -allow_setup_violations -max_buffer_percent 40} message]} {
+  puts "Hold repair stopped: $message"
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_final.rpt
 

@@ -2,9 +2,8 @@ Runs
 ====
 
 One line for each run that decided something. Slack is at the slow corner with 28 ps
-of setup uncertainty and 5% derates, and before the clock tree (ideal clocks), so
-hold figures are only indicative. Overflow and DRC need global and detailed routing,
-which no run has reached yet. Area is the standard cells' area without taps.
+of setup uncertainty and 5% derates. Up to detailed placement the clocks are ideal, so
+hold figures there are only indicative. Area is the standard cells' area without taps.
 
 =======  =========  ==========  =====================  =========  =========  =========  ========  ====  =========  ======================
 Commit   Level      NUM_QUEUES  Stage reached          WNS (ps)   TNS (ps)   Hold (ps)  Overflow  DRC   Cells      Area (um2)
@@ -14,7 +13,21 @@ Commit   Level      NUM_QUEUES  Stage reached          WNS (ps)   TNS (ps)   Hol
 76c4a2f  partition  8           detailed placement     +6.45      0          -2.74      n/a       n/a   33,168     5,403
 76c4a2f  tile       8           global placement       -27,621    -1.06e8               n/a       n/a              placed by wire length
 76c4a2f  tile       8           detailed placement     -3.11      -3.11      +5.78      n/a       n/a   15,804     3,049
+88859ce  partition  8           detailed placement     +6.45      0          -2.74      n/a       n/a   33,168     5,403
+88859ce  partition  8           clock tree, repaired   +2.81      0          -5.41      n/a       n/a              8,945
+88859ce  partition  8           global route           -78.89     -1,686     -53.83     0         n/a              9,063
+88859ce  partition  8           routed, sign-off       -102.66    -2,054     -36.64     0         0                6,310
+88859ce  tile       8           clock tree             stopped: hold repair ran out of buffers (RSZ-0060)
 =======  =========  ==========  =====================  =========  =========  =========  ========  ====  =========  ======================
+
+The 88859ce lines are the first pass through the clock tree and routing
+(runs/routing.rst). Their clock-tree stage was the first version of commit 21db571,
+whose SRAM leaf search later proved wrong for one macro. Slack from the clock tree on
+uses propagated clocks: at the clock tree and global route it is the flow's estimate,
+and for the routed line it is sign-off's, with hold at its worst corner (FF). The DRC
+column counts the detailed router's own markers; sign-off's checks of the routed
+partition are listed in runs/routing.rst. Area there is the standard cells' area from
+sign-off, without fill.
 
 The first line is a run of the flow at its state in the working tree before commit
 30ffbce, with NUM_QUEUES still 16. The other lines come from `make partition-place
@@ -27,3 +40,6 @@ Records:
 - function.rst: the grant skew of the arbiter, its delay-line fault, and the tests
   added for surviving mutants
 - placement.rst: both levels through detailed placement
+- routing.rst: the partition from placement to GDS, its sign-off run, and the tile's
+  clock tree
+- own_scripts.rst: the project's own checks

@@ -23,7 +23,13 @@ scripts/scan_shift.sh (tile)            ``SCAN FAIL: 8 of 9 chains not confirmed
 
 The flat setup miss of -35.3 ps lies within the 5% of the period allowed at placement,
 and the tile's own view of the partition hid it, since that view comes from the
-partition with ideal clocks. The scan result is open: either the core chains of the
-tile netlist are not connected through the four partitions and the top segment as the
-specification requires, or the script cannot follow them yet. Neither cause has been
-found.
+partition with ideal clocks. The scan result above was later explained. The chains were intact, but after
+stitching the nets named ``scan_out[0]`` to ``scan_out[7]`` still joined u_part3 to the
+top segment, and write_verilog wrote them under the port names, so each scan_out bit had
+two drivers and read unknown. With those nets renamed, the placed tile passed the scan
+shift simulation (chain 0 with 4,956 flops, chains 1 to 7 with 4,961, chain 8 with 275).
+flow/scan_stitch.py now renames the old net when the port moves, and the netlist writer
+in scripts/scan_shift.sh reports any net that keeps a port's name without being on it.
+
+On the routed partition (runs/routing.rst) the scan shift simulation passes on all
+eight chains (8,639 flops), and the rules report fails on the clock trunk layers only.

@@ -1,0 +1,139 @@
+Partition from placement to GDS
+===============================
+
+This is the first run of the partition through the clock tree, routing, fill and GDS,
+made with `make partition-gds partition-abstract` from the flow of commit 21db571 and
+the ECO stage of the commit that adds this record. Figures are from the stage logs and
+reports in build/partition and from a whole `signoff run signoff/partition.toml` on the
+database before the ECO.
+
+Clock tree
+----------
+
+The tree builder put the 96 clock gates on a tree of their own, as it does with macros,
+and balanced the plain register tree against it with 41 delay buffers. The SRAM clock
+pins were taken off before the tree was built. Hung on the nearest leaf net, as the
+closing notes of the kit suggest, an SRAM was clocked 70 ps after the registers around
+it (the leaf buffer then drove the macro's pin over a long wire), and the sketch loop
+missed by 161 ps. Each SRAM now has a buffer of its own beside its pins, fed from the
+register tree two levels above the nearest leaf buffer. That took the worst setup
+slack after repair from -161.8 ps to +2.8 ps (placement parasitics).
+
+The registers' clock arrival is still spread widely. With global-route parasitics at
+the slow corner the 8,639 scan flops are clocked between 271 and 419 ps (p10 316,
+median 340, p90 361), and report_clock_skew gives 236 ps. Hold repair then inserted
+5,794 buffers after the tree and 1,275 more after global routing, which took the
+partition from 53% to 59% utilization. Two other trees were tried on the placed
+database and did not help:
+
+=======================================  ===========  ======  ======  =====
+Tree (global-route parasitics, SS)       min (ps)     p10     median  max
+=======================================  ===========  ======  ======  =====
+stock, clock wire estimated on M5        271          316     340     419
+clusters of 16 within 25 um              291          305     339     413
+clock wire estimated on M3               329          347     374     443
+=======================================  ===========  ======  ======  =====
+
+Fault found by sign-off. The SRAM clock stage searched for the nearest leaf through
+clock gates too, so the header store was fed from a leaf of the gated ``beat_clock``
+tree. Sign-off's equivalence check named the pin (``u_ntf_unit.u_header_store.u_macro/clk``
+differs from the synthesized netlist) and its power workload failed on the final
+netlist (notification data read as zero). The stage now searches through buffers only,
+and the ECO stage (flow/eco.tcl) moves any SRAM clock buffer that is not on the
+ungated tree, then routes the two nets again. On a database that the corrected stage
+builds, the ECO finds nothing to move. On this database it moved the header store's
+buffer to ``clknet_1_1_0_clk_core_regs``, but its detailed routing began to route the
+whole partition again (15 GB and 100 CPU minutes into the first iteration, on course
+for about 3 hours), so it was stopped. The figures below are of the database before
+the ECO, and the partition has to be rebuilt from its clock tree.
+
+Global and detailed routing
+---------------------------
+
+Global routing had no overflow (M2 41.9%, M3 32.7%, M4 28.1%, M5 8.6%, M6 25.9% of
+capacity, a fifth held back on each layer). Its parasitics read far worse than the
+placement estimate: -102.4 ps of setup and -58.7 ps of hold before repair, against
++8.0 and +5.6 ps from placement on the same database. Repair on global-route
+parasitics reached +0.4 ps and +8.0 ps, but once the changed nets were routed again the
+stage ended at -78.9 ps and -53.8 ps. Detailed routing was started all the same, since
+this pass is meant to find every miss.
+
+==========  ==========  ==========
+Iteration   Violations  Minutes
+==========  ==========  ==========
+0           14,056      33
+1           1,450       60
+2           1,005       45
+3           10          24
+4 to 6      3, 3, 0     under 5
+==========  ==========  ==========
+
+Most of the first iterations' violations were end-of-line keep-outs and spacing on M2.
+The result has 282,949 um of wire, 416,969 vias, no DRC marker and no antenna
+violation. Detailed routing took about 2 h 50 min on 8 threads, most of the partition's
+run.
+
+Sign-off on the routed partition
+--------------------------------
+
+Sign-off's extraction agrees with the flow's to the picosecond at the slow corner.
+
+=========================  =================================================================
+Check                      Result (database before the ECO)
+=========================  =================================================================
+placement, grid, size,     PASS
+design, bench, coverage,
+mutants, crossings,
+corners, macros,
+parasitics
+structure                  FAIL: cfg_wdata[20] to [31] unread, now listed under [[allow]]
+slack                      FAIL: setup/func/SS -102.7 ps (49 endpoints,
+                           u_ntf_unit.entry_index[0] to cn_data[7]); hold -22.4 ps (SS),
+                           -32.3 ps (TT), -36.6 ps (FF), 7 to 117 endpoints, scan SI paths
+clocks                     FAIL: clock slew 153 ps at TT on 11 pins (limit 60), port skew
+                           51.8 ps at two port registers (limit 47.2)
+electrical                 FAIL: 59 pins over the 320 ps slew limit at SS, worst 606 ps
+routing                    FAIL: the router checker with the technology LEF's rules finds
+                           minimum-area markers (16,075 on M2) and corner spacing on M2
+                           to M6, where the detailed router reported none
+drc                        FAIL: M2.S.6 (103), M3.S.6 (692), V1.M2.EN.2 (9,281), V1.S.3 (6),
+                           and the 11 shapes below
+lvs                        FAIL: 11 M2 shapes of the database missing from the GDS
+equiv, rtl                 FAIL: the header store's clock pin; 796 registers whose next
+                           state follows from the header store's data
+gatesim                    FAIL: workload, entries and headers on the final netlist
+                           (notification data read wrong)
+power, ir                  ERROR: the workload failed on the final netlist
+record                     ERROR: no runs/signoff.csv yet (written by the run with --record)
+=========================  =================================================================
+
+The worst setup path runs from ``u_ntf_unit.entry_index[0]`` through a buffer tree of
+77 loads to the notification data registers, with 184 ps in one buffer. The worst hold
+paths are scan shifts from one flop's QN to the next SI where the capture flop sits at
+the end of a long leaf net (68 ps of wire at the fast corner).
+
+Own checks on the routed partition
+----------------------------------
+
+=====================================  =========================================================
+Script                                 Result
+=====================================  =========================================================
+scripts/scan_shift.sh partition        SCAN PASS, 8 chains hold all 8,639 scan flops and return
+                                       every bit
+scripts/check_rules.py                 padding PASS (13,335 padded cells), M7 tracks PASS,
+                                       clock trunks FAIL: 83 of 169 trunk nets have wire off M5
+                                       and M6 (800.5 um in all, worst 111 um)
+=====================================  =========================================================
+
+The global router holds clock nets to M5 and M6 only where it takes them for non-leaf
+nets, and the detailed router then moved a share of the trunk wiring to lower layers.
+The flow needs a way of its own to hold the trunks there.
+
+What comes next
+---------------
+
+- Balance the gated and plain branches of the tree (the main cause of the hold buffers
+  and of the hold misses), for example by delaying early gates after the tree.
+- Repair setup and hold at global route with margins that survive the rerouting, and
+  fix the slew misses by ECO on the routed database.
+- Hold clock trunks to their layers, and find the 11 M2 shapes that the GDS loses.

@@ -10,66 +10,80 @@ notification requests. The top arbitrates those requests, applies a per-source
 hold-off and sends notification frames on one 256-bit stream. Settings arrive over an
 8-bit register ring on its own clock.
 
-![Placed partition](runs/partition_placed.png)
+![Routed partition](runs/partition_routed.png)
 
 The design is not signed off. RTL and testbench pass the sign-off command's function
-checks, and both levels are placed at the specification's clock. Clock trees,
-routing, GDS and the full sign-off run are still open (see Status).
+checks. The partition is routed to GDS and has had a whole sign-off run, with its
+misses listed in signoff/pending. The tile stops at its clock tree, where hold repair
+runs out of buffers (see Status).
 
 Targets and results
 -------------------
 
-Bench, coverage and mutant figures are from `make ci-function` on a clean clone of
-commit 309638f (runs/function.rst). Placement figures are from `make partition-place
-tile-place` at commit 76c4a2f (runs/placement.rst), at the slow corner with ideal
-clocks. Later commits changed only documents and the project's own scripts.
+Bench, coverage and mutant figures are from the whole `signoff run
+signoff/partition.toml` on the routed partition (runs/routing.rst), and agree with
+`make ci-function` on a clean clone of commit 309638f (runs/function.rst). Routed
+figures are from the partition database that the flow of commit 88859ce built, except
+that its clock-tree stage still had the first SRAM leaf search of commit 21db571 (see
+runs/routing.rst). Slack is sign-off's, with extracted parasitics.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C | 943 ps | partition WNS +6.45 ps, tile WNS -3.11 ps after placement | open: clock trees and routing not run |
+| clk_core at SS, 0.63 V, 100 C | 943 ps | partition routed: setup -102.7 ps (49 endpoints), hold -22.4 ps at SS and -36.6 ps at FF | open: missed |
 | descriptor latency | exactly 10 cycles | 10 to 10 (bench) | met |
 | throughput | 4 descriptors per cycle per tile | 4.000 (bench) | met |
 | notification stream | at most one frame per 3 cycles | 0.333 frames per cycle sustained (bench) | met |
 | queues per partition | 8 to 24 | 8, chosen from the cell count (runs/num_queues.rst) | met |
-| cells per partition | about 24,000 | 33,168 placed | 38% over the estimate, see runs/num_queues.rst |
-| cells at the top | about 12,000 | 15,804 placed, port buffers included | over the estimate |
+| cells per partition | about 24,000 | 33,237 synthesized, 42,216 placed after the tree and 7,069 hold buffers | over the estimate, see runs/num_queues.rst |
+| cells at the top | about 12,000 | 15,804 placed before the tree | over the estimate |
 | SRAM macros | 22 | 22 (5 per partition, 2 at the top) | met |
-| partition utilization at the floorplan | 53% | 52.6% | met |
-| tile outline | 1.4:1, channels at most 12 um | 247.1 x 347.8 um (1.407), 8.64 um channels | met |
+| partition utilization at the floorplan | 53% | 52.6% at the floorplan, 59.4% routed | met at the floorplan |
+| die area | | partition 203.904 x 77.760 um (15,856 um2), tile 247.104 x 347.760 um | |
+| tile outline | 1.4:1, channels at most 12 um | 1.407, 8.64 um channels | met |
 | SLVT share | at most 25% | partition 5.3%, tile 7.1% after placement | met so far |
-| manufacturability rules | zero violations on the routed database | padding and M7 tracks clean after placement | open: no routed database |
-| static IR drop | 1.0% partition, 1.5% top | not run | open |
-| coverage | 90% of lines and branches | tile 99.5% / 98.9%, partition 99.1% / 98.6% | met |
-| mutants | 85% of 30, 70% of 20 in control | tile 27/30 and 20/20, partition 29/30 and 19/20 | met |
-| sign-off | SIGNOFF PASS at every level | function checks and early checks only | not signed off |
+| manufacturability rules | zero violations on the routed database | partition: padding and M7 clean, 83 of 169 clock trunk nets partly off M5 and M6 | open: missed |
+| static IR drop | 1.0% partition, 1.5% top | not measured: the power workload failed on the final netlist | open |
+| coverage | 90% of lines and branches | partition 99.1% / 98.6%, tile 99.5% / 98.9% | met |
+| mutants | 85% of 30, 70% of 20 in control | partition 29/30 and 19/20, tile 27/30 and 20/20 | met |
+| sign-off | SIGNOFF PASS at every level | partition FAIL (signoff/pending), tile not run | not signed off |
 
 Status
 ------
 
 Closed: the specification and interface (doc/), the Python reference model, the RTL
 of both levels at full size with NUM_QUEUES = 8, the vector testbench with ten runs,
-constraints by mode, and the team's flow through detailed placement of the partition
-and of the tile on the partition's abstract. The sign-off command's lock, design,
-bench, coverage and mutant checks pass at both levels, and its early checks pass on
-the placed partition and the synthesized tile.
+constraints by mode, and the team's flow from RTL to GDS with a stage database each
+(synthesis, floorplan, scan, placement, clock tree, global and detailed routing, an
+ECO stage, fill and extraction, GDS, the partition's abstract with one timing view per
+corner, and `make views` and `make signoff`). The partition has been taken through
+all of it, and the scan shift simulation of its routed netlist passes on all eight
+chains.
+
+RTL freeze is declared at commit 309638f, the last commit that changed rtl/. Coverage
+runs in CI (`make ci-function`). From here an RTL change needs a reason from a report,
+a review or a failing test.
 
 Open, in the order we expect to close them:
 
-- clock trees (partition trunk on M5 and M6, top trunk on M6 and M7, balanced to the
-  partition's insertion delay), hold repair, routing, fill and GDS of both levels;
-- the partition's routed abstract and timing views, and the hand-off views (GDS, LEF,
-  Liberty, netlist, SPEF, SDC) from make;
-- the whole `signoff run` at both levels, with its misses listed in signoff/pending;
-- the project's own checks on the routed databases: the manufacturability rules
-  report, flat timing across the hierarchy, the scan shift simulation through every
-  chain, and the implementation targets (runs of these scripts on placed databases
-  are in runs/);
-- the tile's scan chains: the scan shift simulation of the placed tile confirms only
-  the clk_ring chain (runs/own_scripts.rst), and the cause is not found yet;
-- flat timing across the hierarchy, which reads -35.3 ps of setup at the slow corner
-  with ideal clocks where each level alone meets its budget;
-- IR drop with the bump sources and the split of 1.5% top and 1.0% partition;
-- RTL freeze, which is not declared yet.
+- Partition timing. The clock tree spreads the registers' clock arrival over about
+  150 ps, which costs 7,069 hold buffers and most of the setup miss; the gated and
+  plain branches need balancing (runs/routing.rst).
+- The routed partition's sign-off misses: setup and hold, clock slew at three pins'
+  leaf nets, slew at 59 pins, port skew of two registers, the router checker's and the
+  deck's corner spacing, minimum area and V1 enclosure markers, and 11 M2 shapes that
+  the GDS loses (signoff/pending).
+- The header store's clock. The first SRAM clock stage fed it from a gated leaf, which
+  sign-off's equivalence, RTL and gate-level checks caught. The stage is corrected and
+  an ECO stage moves such a buffer, but on this database the ECO's detailed routing
+  began to route the whole partition again (about 3 hours), so it was stopped. The
+  partition needs to be rebuilt from its clock tree.
+- Clock trunks held to M5 and M6 (M6 and M7 at the top) by the flow itself.
+- The tile. Its clock tree has the partitions' clock pins at about 217 ps and its own
+  registers between 650 and 765 ps at the slow corner, so hold repair runs out of
+  buffers (9,468 inserted). The tile's routing, GDS, whole sign-off run, flat timing
+  across the hierarchy, the tile's scan shift simulation on the routed netlist, IR drop
+  with the bump sources and the hand-off views all wait on it.
+- `make signoff` has not been run from a clean checkout, so its time is not known.
 
 The design is not signed off.
 
@@ -90,8 +104,11 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make partition-place` | partition from RTL to detailed placement, a database per stage in build/partition |
-| `make partition-abstract` | LEF and slow and fast Liberty of the placed partition |
-| `make tile-place` | tile on the partition's abstract, to detailed placement |
+| `make partition-route` | partition through the clock tree, routing, the ECO stage, fill, extraction and GDS |
+| `make partition-abstract` | LEF and one Liberty view per corner of the routed partition, each in its own session |
+| `make tile-place`, `make tile-route` | tile on the partition's abstract, to detailed placement or to GDS |
+| `make views` | hand-off views of both levels in build/views: GDS, LEF, Liberty, netlist, SPEF, SDC |
+| `make signoff` | both levels to GDS, the whole sign-off run of each, and the project's own checks |
 | `make partition-check`, `make tile-check` | constraints, macros, supplies, floorplan and scan targets |
 | `python3 tests/gen_cases.py` | regenerates the test vectors from the reference model |
 
