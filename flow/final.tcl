@@ -16,6 +16,19 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# Netlist without the physical-only cells, DEF and database, all written before
+# extraction, which drops the router's patch wires
+set physical {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match FILLER* $name] || [string match DECAP* $name] || [string match TAPCELL* $name]} {
+    lappend physical $name
+  }
+}
+write_verilog -remove_cells [lsort -unique $physical] $build_dir/final.v
+write_def $build_dir/final.def
+save_stage final
+
 # Parasitics from the kit's extraction rules (one set for every corner)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -32,15 +45,3 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
-
-# Physical-only cells stay out of the netlist
-set physical {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [[$inst getMaster] getName]
-  if {[string match FILLER* $name] || [string match DECAP* $name] || [string match TAPCELL* $name]} {
-    lappend physical $name
-  }
-}
-write_verilog -remove_cells [lsort -unique $physical] $build_dir/final.v
-write_def $build_dir/final.def
-save_stage final

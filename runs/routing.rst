@@ -2,10 +2,9 @@ Partition from placement to GDS
 ===============================
 
 This is the first run of the partition through the clock tree, routing, fill and GDS,
-made with `make partition-gds partition-abstract` from the flow of commit 21db571 and
-the ECO stage of the commit that adds this record. Figures are from the stage logs and
-reports in build/partition and from a whole `signoff run signoff/partition.toml` on the
-database before the ECO.
+made with `make partition-gds partition-abstract` from the flow of commit 21db571.
+Figures are from the stage logs and reports in build/partition and from two whole runs
+of `signoff run signoff/partition.toml` on the routed database.
 
 Clock tree
 ----------
@@ -76,36 +75,42 @@ run.
 Sign-off on the routed partition
 --------------------------------
 
-Sign-off's extraction agrees with the flow's to the picosecond at the slow corner.
+Sign-off's extraction agrees with the flow's to the picosecond at the slow corner. The
+first whole run found the router checker's minimum-area and corner-spacing markers
+(16,075 minimum-area on M2), the deck's M2.S.6, M3.S.6, V1.M2.EN.2 and V1.S.3 markers,
+and 11 M2 shapes missing from the GDS. Its note gave the cause: extract_parasitics
+drops the router's patch wires, and the final stage wrote the database and DEF after
+extraction. The final stage now writes them first. It was run again by hand on the
+routed database (the ECO stage having been stopped) and the GDS streamed again, and the
+second whole run, with --record, found routing, DRC and LVS clean.
 
 =========================  =================================================================
-Check                      Result (database before the ECO)
+Check                      Result (second whole run, database before the ECO)
 =========================  =================================================================
 placement, grid, size,     PASS
-design, bench, coverage,
-mutants, crossings,
-corners, macros,
-parasitics
-structure                  FAIL: cfg_wdata[20] to [31] unread, now listed under [[allow]]
-slack                      FAIL: setup/func/SS -102.7 ps (49 endpoints,
+design, structure, bench,
+coverage, mutants,
+crossings, corners,
+macros, parasitics, sdc,
+constrained, exceptions,
+routing, drc, lvs
+slack                      open: setup/func/SS -102.7 ps (49 endpoints,
                            u_ntf_unit.entry_index[0] to cn_data[7]); hold -22.4 ps (SS),
                            -32.3 ps (TT), -36.6 ps (FF), 7 to 117 endpoints, scan SI paths
-clocks                     FAIL: clock slew 153 ps at TT on 11 pins (limit 60), port skew
+clocks                     open: clock slew 153 ps at TT on 11 pins (limit 60), port skew
                            51.8 ps at two port registers (limit 47.2)
-electrical                 FAIL: 59 pins over the 320 ps slew limit at SS, worst 606 ps
-routing                    FAIL: the router checker with the technology LEF's rules finds
-                           minimum-area markers (16,075 on M2) and corner spacing on M2
-                           to M6, where the detailed router reported none
-drc                        FAIL: M2.S.6 (103), M3.S.6 (692), V1.M2.EN.2 (9,281), V1.S.3 (6),
-                           and the 11 shapes below
-lvs                        FAIL: 11 M2 shapes of the database missing from the GDS
-equiv, rtl                 FAIL: the header store's clock pin; 796 registers whose next
+electrical                 open: 59 pins over the 320 ps slew limit at SS, worst 606 ps
+equiv, rtl                 open: the header store's clock pin; 796 registers whose next
                            state follows from the header store's data
-gatesim                    FAIL: workload, entries and headers on the final netlist
+gatesim                    open: workload, entries and headers on the final netlist
                            (notification data read wrong)
-power, ir                  ERROR: the workload failed on the final netlist
-record                     ERROR: no runs/signoff.csv yet (written by the run with --record)
+power, ir                  open: the workload failed on the final netlist
 =========================  =================================================================
+
+The run ends ``SIGNOFF FAIL partition`` only because of three pending rows that the
+patch fix made stale (routing, drc, lvs); they are now removed, so every remaining
+miss is on the pending list. Its figures are in runs/signoff.csv, which the sign-off
+command wrote.
 
 The worst setup path runs from ``u_ntf_unit.entry_index[0]`` through a buffer tree of
 77 loads to the notification data registers, with 184 ps in one buffer. The worst hold
@@ -129,11 +134,28 @@ The global router holds clock nets to M5 and M6 only where it takes them for non
 nets, and the detailed router then moved a share of the trunk wiring to lower layers.
 The flow needs a way of its own to hold the trunks there.
 
+A trial after the tree
+----------------------
+
+A trial script timed each clock gate's subtree, each branch of the plain tree and each
+leaf net after the tree was built, delayed the early ones with buffers and moved or
+split the late ones. On the placed partition with global-route parasitics it narrowed
+the slow-corner arrival from 271 to 419 ps to 315 to 391 ps and cut the worst
+register clock slew from 191 to 72 ps, but hold violations stayed at about 2,170 and
+the tree stage's hold repair needed 5,949 buffers against 5,794 without it. The cause
+is the scan stitching: 4,057 of the 5,794 hold buffers end on SI pins, and 4,461 of
+the 8,639 scan links join flops below different clock gates. Such a link carries about
+30 ps of data delay at the fast corner, which the derates on the unshared clock path,
+the uncertainty and the hold time use up, so it fails at almost any skew. The trial
+script was not adopted.
+
 What comes next
 ---------------
 
-- Balance the gated and plain branches of the tree (the main cause of the hold buffers
-  and of the hold misses), for example by delaying early gates after the tree.
+- Stitch each scan chain through the flops of one clock gate at a time, so that scan
+  links stay below one gate, then balance the tree's branches.
+- Buffer the root net from the clk_core port, whose delay moved between 42 and 83 ps
+  from one global route to the next.
 - Repair setup and hold at global route with margins that survive the rerouting, and
   fix the slew misses by ECO on the routed database.
 - Hold clock trunks to their layers, and find the 11 M2 shapes that the GDS loses.

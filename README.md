@@ -45,7 +45,7 @@ runs/routing.rst). Slack is sign-off's, with extracted parasitics.
 | static IR drop | 1.0% partition, 1.5% top | not measured: the power workload failed on the final netlist | open |
 | coverage | 90% of lines and branches | partition 99.1% / 98.6%, tile 99.5% / 98.9% | met |
 | mutants | 85% of 30, 70% of 20 in control | partition 29/30 and 19/20, tile 27/30 and 20/20 | met |
-| sign-off | SIGNOFF PASS at every level | partition FAIL (signoff/pending), tile not run | not signed off |
+| sign-off | SIGNOFF PASS at every level | partition: routing, DRC and LVS clean, the rest of its misses in signoff/pending; tile not run | not signed off |
 
 Status
 ------
@@ -66,17 +66,20 @@ a review or a failing test.
 Open, in the order we expect to close them:
 
 - Partition timing. The clock tree spreads the registers' clock arrival over about
-  150 ps, which costs 7,069 hold buffers and most of the setup miss; the gated and
-  plain branches need balancing (runs/routing.rst).
-- The routed partition's sign-off misses: setup and hold, clock slew at three pins'
-  leaf nets, slew at 59 pins, port skew of two registers, the router checker's and the
-  deck's corner spacing, minimum area and V1 enclosure markers, and 11 M2 shapes that
-  the GDS loses (signoff/pending).
+  150 ps, and half the scan links join flops below different clock gates, which costs
+  7,069 hold buffers and most of the setup miss. The chains should be stitched one
+  clock gate at a time before the tree's branches are balanced (runs/routing.rst).
+- The routed partition's sign-off misses: setup and hold, clock slew on 11 pins of
+  long leaf nets, signal slew at 59 pins and port skew at two registers
+  (signoff/pending). Routing, DRC and LVS are clean since the final stage writes the
+  database before extraction.
 - The header store's clock. The first SRAM clock stage fed it from a gated leaf, which
   sign-off's equivalence, RTL and gate-level checks caught. The stage is corrected and
   an ECO stage moves such a buffer, but on this database the ECO's detailed routing
   began to route the whole partition again (about 3 hours), so it was stopped. The
-  partition needs to be rebuilt from its clock tree.
+  partition needs to be rebuilt from its clock tree. Until then its final stage and GDS
+  are from a run by hand on the routed database, and its abstract is from the database
+  before the patch fix (the same netlist and timing).
 - Clock trunks held to M5 and M6 (M6 and M7 at the top) by the flow itself.
 - The tile. Its clock tree has the partitions' clock pins at about 217 ps and its own
   registers between 650 and 765 ps at the slow corner, so hold repair runs out of
