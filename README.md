@@ -23,9 +23,10 @@ Targets and results
 Bench, coverage and mutant figures are from the whole `signoff run
 signoff/partition.toml` on the routed partition (runs/routing.rst), and agree with
 `make ci-function` on a clean clone of commit 309638f (runs/function.rst). Routed
-figures are from the partition database that the flow of commit 88859ce built, except
-that its clock-tree stage still had the first SRAM leaf search of commit 21db571 (see
-runs/routing.rst). Slack is sign-off's, with extracted parasitics.
+figures are from the partition database that the stages of commit 21db571 built
+through detailed routing (with the first SRAM leaf search, see runs/routing.rst),
+finished by the final stage of commit f657db1, and from the second whole sign-off run
+on it. Slack is sign-off's, with extracted parasitics.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -98,9 +99,11 @@ vectors match their generator, runs the four-state reset simulation, runs the
 sign-off command's lock, design, bench, coverage and mutant checks at both levels,
 takes the partition through global placement with the flow's own checks, and runs
 the sign-off command's early checks at both levels. It ends with a line
-`N passed, N failed`. On a clean clone of commit 70666da it took 1,705 s (28
-minutes), most of it in the early check of the tile, which needs the partition's
-abstract and the tile's synthesis (919 s).
+`N passed, N failed`. On a clean clone of commit 0e5df04 it passed in 1,994 s (33
+minutes) while other runs shared the machine, most of it in the early check of the
+tile, which needs the partition's placed abstract and the tile's synthesis. The early
+check takes that abstract from the placed partition (ABSTRACT_SOURCE=placed), so CI
+never routes.
 
 Other targets:
 
@@ -123,7 +126,7 @@ Tools
 -----
 
 The project needs the installed sign-off command `signoff` (the project's sign-off;
-only SIGNOFF PASS counts), OpenROAD, Yosys with read_slang, Verilator, Icarus
+only SIGNOFF PASS counts; it also writes runs/signoff.csv when run with --record), OpenROAD, Yosys with read_slang, Verilator, Icarus
 Verilog, KLayout and Python 3.11, and the ASAP7 platform files of
 OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. No kit file is copied into the
 repository.
