@@ -41,7 +41,8 @@ on it. Slack is sign-off's, with extracted parasitics.
 | partition utilization at the floorplan | 53% | 52.6% at the floorplan, 59.4% routed | met at the floorplan |
 | die area | | partition 203.904 x 77.760 um (15,856 um2), tile 247.104 x 347.760 um | |
 | tile outline | 1.4:1, channels at most 12 um | 1.407, 8.64 um channels | met |
-| SLVT share | at most 25% | partition 5.3%, tile 7.1% after placement | met so far |
+| SLVT share | at most 25% | routed partition 5.2%, top 7.1% after placement, whole tile 5.4% (scripts/check_implementation.py) | met so far |
+| clock skew and insertion delay | balanced trees; port registers within 5% or 30 ps of the mean | routed partition: mean insertion 318 ps, skew 107 ps, port skew 51.8 ps at SS (sign-off); flat across the hierarchy not run | open |
 | manufacturability rules | zero violations on the routed database | partition: padding and M7 clean, 83 of 169 clock trunk nets partly off M5 and M6 | open: missed |
 | static IR drop | 1.0% partition, 1.5% top | not measured: the power workload failed on the final netlist | open |
 | coverage | 90% of lines and branches | partition 99.1% / 98.6%, tile 99.5% / 98.9% | met |
