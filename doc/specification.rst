@@ -374,6 +374,11 @@ Full scan with synchronous resets, so no reset bypass is needed. Each partition 
 u_part0 to u_part3 and then a top segment. The clk_ring registers form chain 8. No
 chain mixes clocks or ends on a synchronizer's first stage. Shift runs at 100 MHz.
 
+The stitching visits the registers of one clock gate at a time, nearest first, and
+then moves on to the nearest remaining gate. A scan link between two gates' subtrees
+is a hold path across their skew, so such links are kept to about one for each
+gate (the partition's figures are in the second routing record under runs).
+
 Timing budgets
 --------------
 

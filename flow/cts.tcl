@@ -8,8 +8,8 @@ set block [ord::get_db_block]
 
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well before
 # the registers. Their clock pins leave the tree here and join the register tree's
-# nearest leaf net afterwards. A hardened partition stays on the tree, which balances it
-# by the insertion delay of its timing view.
+# nearest leaf net afterwards. At the tile the partitions get a feed of their own
+# (clock_tile.tcl).
 set sram_masters {fakeregfile_128x64 fakeram7_64x256 fakeram_256x64}
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
@@ -28,7 +28,11 @@ puts "Clock tree: [llength $sram_clock_pins] SRAM clock pins taken off the tree 
 # LVT buffers, the trunk wire estimated on the level's lower trunk layer (set by
 # set_wire_models)
 set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $buffers -sink_clustering_enable
+if {$level eq "tile"} {
+  source flow/clock_tile.tcl
+} else {
+  clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $buffers -sink_clustering_enable
+}
 
 # Each SRAM gets a clock buffer of its own beside its clock pins, driven from the register
 # tree near its nearest leaf buffer. A leaf net alone would carry the macro's pin load over

@@ -8,9 +8,12 @@ source flow/rules.tcl
 set reports $build_dir/reports
 file mkdir $reports
 
-# Clock nets first and on their trunk layers (set_wire_models); a fifth of each signal
-# layer's capacity kept back for the detailed router
+# Clock nets first and on their trunk layers (set_wire_models). Capacity kept back for the
+# detailed router, most on M2 and M3: with a flat 0.2 the partition's M2 carried 42% of its
+# tracks beside the cells' pins, and detailed routing took almost three hours.
 set_global_routing_layer_adjustment [join $signal_layers -] 0.2
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.4
 set_macro_extension 2
 global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion.rpt \
   -verbose
@@ -19,17 +22,24 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair on global-route parasitics; the router follows the moved and new cells
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
-# Hold repair can run out of buffers where the tree is badly skewed (RSZ-0060). The
-# stage then goes on with what was inserted, and the reports show what is left.
-if {[catch {repair_timing -hold -hold_margin 8 -allow_setup_violations -max_buffer_percent 40} message]} {
-  puts "Hold repair stopped: $message"
+# Repair on global-route parasitics; the router follows the moved and new cells. The
+# rerouted clock nets move arrivals by up to 25 ps, so a second round repairs what the
+# first one's routes left.
+for {set round 1} {$round <= 2} {incr round} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100
+  # Hold repair can run out of buffers where the tree is badly skewed (RSZ-0060). The
+  # stage then goes on with what was inserted, and the reports show what is left.
+  if {[catch {repair_timing -hold -hold_margin 8 -allow_setup_violations -max_buffer_percent 40} message]} {
+    puts "Hold repair stopped: $message"
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/groute_congestion_final.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
 }
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/groute_congestion_final.rpt
 
 # Antennas: diodes where a long net's gate area calls for them
 repair_antennas -iterations 5 -ratio_margin 20

@@ -39,18 +39,67 @@ def centre(inst):
     return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
 
 
+def clock_group(inst):
+    # The clock gate whose output reaches the flop through buffers, or None for a flop on
+    # the ungated tree
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(32):
+        if net is None or net.getBTerms():
+            return None
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            return None
+        driver = drivers[0].getInst()
+        if driver.getMaster().getName().startswith("ICG"):
+            return driver.getName()
+        inputs = [iterm for iterm in driver.getITerms() if iterm.isInputSignal()]
+        if not inputs:
+            return None
+        net = inputs[0].getNet()
+    return None
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def nearest_path(items, position, start):
+    # Greedy nearest-neighbour path through items from the point start
+    left = list(items)
+    path = []
+    here = start
+    while left:
+        best = min(range(len(left)), key=lambda i: (distance(position(left[i]), here), i))
+        item = left.pop(best)
+        path.append(item)
+        here = position(item)
+    return path
+
+
 def order(flops, count):
-    # North to south in bands of equal length. Each chain starts at the east edge, runs
-    # west through the upper half of its band and comes back east through the lower half.
-    flops = sorted(flops, key=lambda inst: (-centre(inst)[1], centre(inst)[0], inst.getName()))
-    chains = []
-    for index in range(count):
-        band = flops[index * len(flops) // count:(index + 1) * len(flops) // count]
-        half = len(band) // 2
-        upper = sorted(band[:half], key=lambda inst: -centre(inst)[0])
-        lower = sorted(band[half:], key=lambda inst: centre(inst)[0])
-        chains.append(upper + lower)
-    return chains
+    # By location, one clock gate's registers at a time: a scan link between two clock
+    # gates' subtrees carries their skew as a hold path. The gates' groups are visited
+    # nearest first from the north-east corner, each group's flops nearest first from
+    # where the last group ended; the whole path is then cut into chains of equal length.
+    if not flops:
+        return [[] for _ in range(count)]
+    groups = {}
+    for inst in sorted(flops, key=lambda inst: inst.getName()):
+        groups.setdefault(clock_group(inst) or "", []).append(inst)
+
+    def group_centre(name):
+        members = groups[name]
+        return (sum(centre(inst)[0] for inst in members) / len(members),
+                sum(centre(inst)[1] for inst in members) / len(members))
+
+    corner = (max(centre(inst)[0] for inst in flops), max(centre(inst)[1] for inst in flops))
+    path = []
+    here = corner
+    for name in nearest_path(sorted(groups), group_centre, corner):
+        members = nearest_path(groups[name], centre, here)
+        path.extend(members)
+        here = centre(members[-1])
+    return [path[index * len(path) // count:(index + 1) * len(path) // count] for index in range(count)]
 
 
 def first_stage(inst):
@@ -100,6 +149,8 @@ def stitch(flops, source, sink):
             if not first_stage(flops[index]):
                 flops[index], flops[-1] = flops[-1], flops[index]
                 break
+    global crossings
+    crossings += sum(clock_group(a) != clock_group(b) for a, b in zip(flops, flops[1:]))
     net = source
     for inst in flops:
         inst.findITerm("SI").connect(net)
@@ -116,6 +167,7 @@ if None in domains:
     sys.exit(f"flops without a clock port: {' '.join(i.getName() for i in domains[None][:10])}")
 
 lengths = []
+crossings = 0
 if level == "partition":
     if set(domains) != {"clk_core"}:
         sys.exit(f"unexpected clock ports {sorted(domains)}")
@@ -151,4 +203,5 @@ else:
     lengths.append(stitch(ring, port_net(f"scan_in[{core_chains}]"), f"scan_out[{core_chains}]"))
 
 print("Scan: chain lengths " + " ".join(str(length) for length in lengths))
+print(f"Scan: {crossings} links between registers of different clock gates")
 odb.write_db(db, f"{build_dir}/stitched.odb")

@@ -1,0 +1,268 @@
+# Tile clock tree, sourced by cts.tcl once the SRAM clock pins are off the clock net
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm clk_core] getNet]
+set feed_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+# The tree builder puts the partitions on one macro tree with the clock gates and pads
+# the other branches to the views' insertion delay from its own estimate, which left the
+# gated groups over 100 ps apart. The partitions leave the tree here and get a feed of
+# their own, and the top is padded below from timed arrivals.
+set partition_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+    lappend partition_pins [list [lindex [$iterm getAvgXY] 2] $iterm]
+    $iterm disconnect
+  }
+}
+set partition_pins [lmap item [lsort -real -index 0 $partition_pins] {lindex $item 1}]
+
+set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $buffers -sink_clustering_enable
+
+proc new_net {name} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc new_buffer {master name x y output} {
+  global block
+  set inst [odb::dbInst_create $block $master $name]
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return [$inst findITerm A]
+}
+
+# Partition feed, balanced over the column: each buffer sits midway between the two it
+# drives, and a partition pin is driven from just outside its block
+proc feed_tree {pins} {
+  global feed_buffer feed_index units
+  set index [incr feed_index]
+  set net [new_net clk_partition_feed_$index]
+  if {[llength $pins] <= 2} {
+    set loads $pins
+  } else {
+    set half [expr {[llength $pins] / 2}]
+    set loads [list [feed_tree [lrange $pins 0 $half-1]] [feed_tree [lrange $pins $half end]]]
+  }
+  set x 0
+  set y 0
+  foreach load $loads {
+    lassign [$load getAvgXY] found load_x load_y
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set load_x [expr {[[[$load getInst] getBBox] xMax] + 2 * $units}]
+    }
+    set x [expr {$x + $load_x / [llength $loads]}]
+    set y [expr {$y + $load_y / [llength $loads]}]
+    $load connect $net
+  }
+  return [new_buffer $feed_buffer clkbuf_partition_feed_$index $x $y $net]
+}
+
+set feed_index 0
+set feed_input [feed_tree $partition_pins]
+
+# Repeaters from the clock port to the feed's root at most 80 um apart, so that the
+# clock net repair in cts.tcl finds no long wire there to split after balancing
+lassign [[$feed_input getInst] getLocation] root_x root_y
+set port [[$block findBTerm clk_core] getBBox]
+set port_x [$port xMin]
+set port_y [expr {[$port yMin] + 2 * $units}]
+set steps [expr {int(ceil((abs($root_x - $port_x) + abs($root_y - $port_y)) / (80.0 * $units)))}]
+for {set step 1} {$step < $steps} {incr step} {
+  set net [new_net clk_partition_feed_[incr feed_index]]
+  $feed_input connect $net
+  set fraction [expr {double($steps - $step) / $steps}]
+  set feed_input [new_buffer $feed_buffer clkbuf_partition_feed_$feed_index \
+    [expr {$port_x + $fraction * ($root_x - $port_x)}] \
+    [expr {$port_y + $fraction * ($root_y - $port_y)}] $net]
+}
+$feed_input connect $clock_net
+
+# Latest rising clock arrival at a pin in each corner, in ps
+proc arrivals {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  set latest [dict create]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    set corner [lindex [$path tag] 1]
+    set arrival [expr {[$path arrival] * 1e12}]
+    if {![dict exists $latest $corner] || [dict get $latest $corner] < $arrival} {
+      dict set latest $corner $arrival
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# Mean arrival of a group in each corner, with an offset per corner
+proc group_arrival {iterms {offsets {}}} {
+  sta::find_timing_cmd 0
+  set sums [dict create]
+  foreach iterm $iterms {
+    dict for {corner arrival} [arrivals $iterm] {
+      if {![dict exists $sums $corner]} {
+        dict set sums $corner 0.0
+      }
+      dict set sums $corner [expr {[dict get $sums $corner] + $arrival}]
+    }
+  }
+  set means [dict create]
+  dict for {corner sum} $sums {
+    set offset [expr {[dict exists $offsets $corner] ? [dict get $offsets $corner] : 0}]
+    dict set means $corner [expr {$sum / [llength $iterms] + $offset}]
+  }
+  return $means
+}
+
+# Register clock pins below a net, ungated ones apart from those behind clock gates
+proc register_pins {net gated} {
+  set pins [dict create ungated {} gated {}]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    set below $gated
+    if {[string match ICG* $name]} {
+      if {[[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      set below 1
+    } elseif {![string match BUF* $name]} {
+      if {[string match *DF* $name]} {
+        dict lappend pins [expr {$gated ? "gated" : "ungated"}] $iterm
+      }
+      continue
+    }
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        set more [register_pins [$out getNet] $below]
+        dict lappend pins ungated {*}[dict get $more ungated]
+        dict lappend pins gated {*}[dict get $more gated]
+      }
+    }
+  }
+  return $pins
+}
+
+# A delay buffer in front of the loads, on their net; gives the new buffer's input
+proc add_delay {loads} {
+  global delay_buffer delay_index
+  set net [[lindex $loads 0] getNet]
+  set out [new_net clk_delay_[incr delay_index]]
+  foreach load $loads {
+    $load disconnect
+    $load connect $out
+  }
+  lassign [[lindex $loads 0] getAvgXY] found x y
+  set input [new_buffer $delay_buffer clkbuf_delay_$delay_index $x $y $out]
+  $input connect $net
+  return $input
+}
+
+proc remove_delay {input} {
+  set inst [$input getInst]
+  set net [$input getNet]
+  set out [[$inst findITerm Y] getNet]
+  $input disconnect
+  foreach load [$out getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+}
+
+# Delay buffers go in front of the earlier group until one more would not reduce the
+# largest difference over the corners. Cells slow down more than wires between the fast
+# and the slow corner, and more than the partition's own tree does, so the top can end
+# up late at one corner and early at the other.
+proc balance {label late_group early_group late_offsets early_offsets late_loads early_loads} {
+  set inputs {}
+  set best ""
+  while 1 {
+    set late [group_arrival $late_group $late_offsets]
+    set early [group_arrival $early_group $early_offsets]
+    set worst 0
+    set total 0
+    set text "Clock tree: $label"
+    dict for {corner arrival} $late {
+      set difference [expr {$arrival - [dict get $early $corner]}]
+      set total [expr {$total + $difference}]
+      if {abs($difference) > abs($worst)} {
+        set worst $difference
+      }
+      append text [format " %s %.1f against %.1f ps" $corner $arrival [dict get $early $corner]]
+    }
+    puts $text
+    if {$best ne "" && abs($worst) >= abs($best)} {
+      remove_delay [lindex $inputs end]
+      set inputs [lrange $inputs 0 end-1]
+      estimate_parasitics -placement
+      break
+    }
+    set best $worst
+    if {$total > 0 && [llength $early_loads]} {
+      set early_loads [list [add_delay $early_loads]]
+      lappend inputs [lindex $early_loads 0]
+    } elseif {$total <= 0 && [llength $late_loads]} {
+      set late_loads [list [add_delay $late_loads]]
+      lappend inputs [lindex $late_loads 0]
+    } else {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  puts "Clock tree: $label with [llength $inputs] delay buffers"
+}
+
+# Insertion delay to the partition's latest register, from the view of each corner. The
+# timer keeps it off the pin's arrival, so it is read from the Liberty file that
+# read_libraries loaded.
+proc view_delays {iterm} {
+  set delays [dict create]
+  foreach corner {slow fast} {
+    set library [open $::env(PARTITION_LIB_[string toupper $corner])]
+    set text [read $library]
+    close $library
+    set start [string first "pin(\"[[$iterm getMTerm] getName]\")" $text]
+    set start [string first max_clock_tree_path $text $start]
+    regexp -start $start {cell_rise[^\{]*\{\s*values\s*\(\s*"([0-9.eE+-]+)"} $text all delay
+    dict set delays $corner $delay
+  }
+  return $delays
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set delay_index 0
+
+# Register tree against the gated groups
+set registers [register_pins $clock_net 0]
+set ungated [dict get $registers ungated]
+set gated [dict get $registers gated]
+set register_root [$block findInst clkbuf_regs_0_clk_core]
+if {$register_root ne "NULL"} {
+  balance "gated against ungated registers" $gated $ungated {} {} {} \
+    [list [$register_root findITerm A]]
+}
+
+# Whole top against the partitions' registers
+set top_loads {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal] && $iterm ne $feed_input} {
+    lappend top_loads $iterm
+  }
+}
+balance "partition against top registers" $partition_pins [concat $ungated $gated] \
+  [view_delays [lindex $partition_pins 0]] {} [list $feed_input] $top_loads
