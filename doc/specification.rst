@@ -333,6 +333,18 @@ leaves. The top's tree is balanced to the partitions' insertion delay from their
 timing models. Macro clock pins join the register tree. Clock gates are
 ``jcp_clock_gate`` wrappers around the kit's ICG with the test enable on scan_en.
 
+At the top the partitions' clock pins are kept off the tree builder. Given the views'
+insertion delay, it put them on one tree with the clock gates and padded that tree
+with long chains of delay buffers sized from its own early estimate, which left the
+gated groups over 100 ps apart. The partitions are fed instead by a balanced tree of
+BUFx12f buffers beside the strip, from repeaters at most 80 um apart. The top's
+register tree is built without them, and delay buffers then go in front of the
+earlier side, first between the plain and the gated registers and then between the
+whole top and the partitions' registers (pin arrival plus the view's
+max_clock_tree_path), until one more would not narrow the larger of the two corners'
+differences. Cells slow down more than the partition's own tree from the fast to the
+slow corner, so the top ends a little late at one corner and early at the other.
+
 The tree builder would put the SRAMs on a tree of their own, clocked well ahead of the
 registers, so their clock pins are taken off before the tree is built. Afterwards each
 SRAM gets a buffer of its own just outside its pin edge, driven from the register tree

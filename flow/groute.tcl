@@ -9,11 +9,15 @@ set reports $build_dir/reports
 file mkdir $reports
 
 # Clock nets first and on their trunk layers (set_wire_models). Capacity kept back for the
-# detailed router, most on M2 and M3: with a flat 0.2 the partition's M2 carried 42% of its
-# tracks beside the cells' pins, and detailed routing took almost three hours.
+# detailed router, in the partition most on M2 and M3: with a flat 0.2 its M2 carried 42%
+# of its tracks beside the cells' pins, and detailed routing took almost three hours. The
+# tile's logic is confined to the strip: with the same settings its global route had not
+# ended after 35 minutes, and with a flat 0.2 it had no overflow after one minute.
 set_global_routing_layer_adjustment [join $signal_layers -] 0.2
-set_global_routing_layer_adjustment M2 0.6
-set_global_routing_layer_adjustment M3 0.4
+if {$level eq "partition"} {
+  set_global_routing_layer_adjustment M2 0.6
+  set_global_routing_layer_adjustment M3 0.4
+}
 set_macro_extension 2
 global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion.rpt \
   -verbose
