@@ -1,5 +1,73 @@
-Partition from placement to GDS
-===============================
+Routing of both levels
+======================
+
+Partition, second pass
+----------------------
+
+The partition was built again from its scan stitching with the flow of commit ddd4ea0
+(`make partition-route partition-abstract`, 8 threads). Its stages from synthesis to
+the first placement were unchanged and kept. Figures are from the stage logs and
+reports in build/partition and from the whole run of `signoff run --record
+signoff/partition.toml` on the routed database, whose figures are in runs/signoff.csv.
+
+Three changes came from the first pass below. The scan chains visit one clock gate's
+registers at a time (flow/scan_stitch.py), which cut the links between two gates'
+subtrees from 4,461 to 96. Global routing holds back 0.6 of M2 and 0.4 of M3 instead
+of a flat 0.2. It also repairs in two rounds, because the first round's rerouted clock
+nets moved the arrivals again.
+
+===============================  ===================  ===================
+Stage                            First pass           Second pass
+===============================  ===================  ===================
+hold buffers after the tree      5,794                1,212
+slack after the tree (setup,     +2.8 / -5.4          -17.6 / +6.9
+hold, ps, estimate)
+global route M2 demand           138,451 (42.2%)      87,770 (58.6% of
+                                                      the reduced M2)
+hold buffers at global route     1,275                895 (170 + 725)
+slack at global route end (ps)   -78.9 / -53.8        +0.5 / +2.3
+detailed routing, 8 threads      2 h 50 min           2 h 27 min
+router violations by iteration   14,056 1,450 1,005   11,216 1,281 531
+                                 10 3 3 0             13 0
+flow's final slack (ps)          not run              +14.2 / +2.2
+standard cell area (sign-off)    6,310 um2            5,978 um2
+===============================  ===================  ===================
+
+The second round at global route found 268 hold endpoints that the first round's
+reroute had opened (worst -20.2 ps, staging_high registers into cn_data) and inserted
+725 buffers. After it the stage ended at +0.5 ps setup and +2.3 ps hold, and detailed
+routing moved neither much. The M2 reserve shifted wire to M3 and M4 but saved only
+23 minutes of detailed routing. Most of the first two iterations' violations are
+still end-of-line keep-outs and rechecks on M2.
+
+Sign-off of the second pass:
+
+======================  ========================================================
+Check                   Result
+======================  ========================================================
+every check but ir      PASS (setup +19.8 ps, hold +4.2 ps over both modes and
+                        three corners, routing, DRC on 36 of 168 windows, LVS,
+                        equivalence, gate simulation, power 52.3 mW)
+ir                      open: 1.82% on VDD and 1.63% on VSS at the sketch-row
+                        SRAMs (limit 1.0%)
+======================  ========================================================
+
+The run ends ``SIGNOFF FAIL partition`` on ir alone, which is pending. The header
+store's clock fault of the first pass is gone, since the clock tree stage of this
+build searched for the SRAM leaf through buffers only.
+
+The drop sits at the macros. They take their supply from M4 bars, which the 0.12 um
+M5 straps cross every 5.4 um, and the partition's grid has nothing denser over them.
+A macro grid with wider M5 straps needs the partition to be built again from its
+power grid.
+
+Own checks on the second pass: the scan shift simulation of the routed netlist passes
+(8 chains, 8,639 flops, 128 of 128 bits on each). The rules report passes padding
+(13,334 cells) and M7 tracks and fails on clock trunks: 83 of 221 trunk nets have
+wire off M5 and M6, 541 um in all, worst 45 um (800 um and 111 um in the first pass).
+
+Partition, first pass
+---------------------
 
 This is the first run of the partition through the clock tree, routing, fill and GDS,
 made with `make partition-gds partition-abstract` from the flow of commit 21db571.
@@ -7,7 +75,7 @@ Figures are from the stage logs and reports in build/partition and from two whol
 of `signoff run signoff/partition.toml` on the routed database.
 
 Clock tree
-----------
+~~~~~~~~~~
 
 The tree builder put the 96 clock gates on a tree of their own, as it does with macros,
 and balanced the plain register tree against it with 41 delay buffers. The SRAM clock
@@ -47,7 +115,7 @@ for about 3 hours), so it was stopped. The figures below are of the database bef
 the ECO, and the partition has to be rebuilt from its clock tree.
 
 Global and detailed routing
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Global routing had no overflow (M2 41.9%, M3 32.7%, M4 28.1%, M5 8.6%, M6 25.9% of
 capacity, a fifth held back on each layer). Its parasitics read far worse than the
@@ -73,7 +141,7 @@ violation. Detailed routing took about 2 h 50 min on 8 threads, most of the part
 run.
 
 Sign-off on the routed partition
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's extraction agrees with the flow's to the picosecond at the slow corner. The
 first whole run found the router checker's minimum-area and corner-spacing markers
@@ -118,7 +186,7 @@ paths are scan shifts from one flop's QN to the next SI where the capture flop s
 the end of a long leaf net (68 ps of wire at the fast corner).
 
 Own checks on the routed partition
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =====================================  =========================================================
 Script                                 Result
@@ -135,7 +203,7 @@ nets, and the detailed router then moved a share of the trunk wiring to lower la
 The flow needs a way of its own to hold the trunks there.
 
 A trial after the tree
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 A trial script timed each clock gate's subtree, each branch of the plain tree and each
 leaf net after the tree was built, delayed the early ones with buffers and moved or
@@ -149,8 +217,8 @@ the 8,639 scan links join flops below different clock gates. Such a link carries
 the uncertainty and the hold time use up, so it fails at almost any skew. The trial
 script was not adopted.
 
-What comes next
----------------
+What came next
+~~~~~~~~~~~~~~
 
 - Stitch each scan chain through the flops of one clock gate at a time, so that scan
   links stay below one gate, then balance the tree's branches.

@@ -3,14 +3,15 @@ partition,bench_desc_per_cycle,4
 partition,bench_latency_max,10
 partition,bench_latency_min,10
 partition,bench_ntf_frames_per_cycle,0.333
-partition,cell_area_um2,6310.15
+partition,cell_area_um2,5978.35
 partition,core_area_um2,15251.8
 partition,die_area_um2,15855.6
 partition,excepted_endpoints,0
 partition,exceptions,1
-partition,hold_slack_ns,-0.036643
+partition,hold_slack_ns,0.004154
 partition,period_ns,0.943
-partition,setup_slack_ns,-0.102659
+partition,power_mw,52.3279
+partition,setup_slack_ns,0.019839
 partition,synth_cells,33237
 partition,timed_endpoints,36744
-partition,wire_length_um,282949
+partition,wire_length_um,285350
