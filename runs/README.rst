@@ -17,7 +17,13 @@ Commit   Level      NUM_QUEUES  Stage reached          WNS (ps)   TNS (ps)   Hol
 88859ce  partition  8           clock tree, repaired   +2.81      0          -5.41      n/a       n/a              8,945
 88859ce  partition  8           global route           -78.89     -1,686     -53.83     0         n/a              9,063
 88859ce  partition  8           routed, sign-off       -102.66    -2,054     -36.64     0         0                6,310
-88859ce  tile       8           clock tree             stopped: hold repair ran out of buffers (RSZ-0060)
+88859ce  tile       8           clock tree             stopped                                                     hold repair out of buffers (RSZ-0060)
+ddd4ea0  partition  8           clock tree, repaired   -17.58     n.a.       +6.90      n/a       n/a              8,629
+ddd4ea0  partition  8           global route           +0.47      0          +2.34      0         n/a              8,731
+ddd4ea0  partition  8           routed, sign-off       +19.84     0          +4.15      0         0     37,310     5,978
+ddd4ea0  tile       8           clock tree, repaired   -116.29    n.a.       +6.40      n/a       n/a              68,512
+ddd4ea0  tile       8           global route           -53.89     n.a.       +7.44      0         n/a              68,617
+ddd4ea0  tile       8           routed, sign-off       -59.19     n.a.       -46.86     0         0     21,716     3,603
 =======  =========  ==========  =====================  =========  =========  =========  ========  ====  =========  ======================
 
 The 88859ce lines are the first pass through the clock tree and routing
@@ -28,6 +34,12 @@ and for the routed line it is sign-off's, with hold at its worst corner (FF). Th
 column counts the detailed router's own markers; sign-off's checks of the routed
 partition are listed in runs/routing.rst. Area there is the standard cells' area from
 sign-off, without fill.
+
+The ddd4ea0 lines are the second pass of the partition and the tile's first routed
+pass (runs/routing.rst). The tile's lines start from its placement of commit 782a7eb
+and ran the stage scripts of ddd4ea0 by hand, and its sign-off used the second pass's
+partition views; its area column there is the design area that the flow reports,
+partitions included. Hold at sign-off is the worst over both modes and three corners.
 
 The first line is a run of the flow at its state in the working tree before commit
 30ffbce, with NUM_QUEUES still 16. The other lines come from `make partition-place
@@ -40,6 +52,6 @@ Records:
 - function.rst: the grant skew of the arbiter, its delay-line fault, and the tests
   added for surviving mutants
 - placement.rst: both levels through detailed placement
-- routing.rst: the partition from placement to GDS, its sign-off run, and the tile's
-  clock tree
+- routing.rst: both passes of the partition from placement to GDS, the tile's first
+  routed pass and its clock tree, and the sign-off runs on them
 - own_scripts.rst: the project's own checks

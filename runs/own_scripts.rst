@@ -33,3 +33,31 @@ in scripts/scan_shift.sh reports any net that keeps a port's name without being 
 
 On the routed partition (runs/routing.rst) the scan shift simulation passes on all
 eight chains (8,639 flops), and the rules report fails on the clock trunk layers only.
+
+Own scripts on the routed levels
+--------------------------------
+
+Run on the second pass of the partition and the tile's first routed pass
+(runs/routing.rst), from the repository root.
+
+======================================  ===========================================================
+Script                                  Result
+======================================  ===========================================================
+scripts/scan_shift.sh partition         SCAN PASS, 8 chains hold all 8,639 scan flops and return
+                                        every bit (2 min 44 s)
+scripts/scan_shift.sh tile              SCAN PASS, 9 chains hold all 39,958 scan flops and return
+                                        every bit (chains 0 to 7 with 4,956 to 4,961 flops through
+                                        the four partitions, chain 8 with 275; 32 min)
+scripts/check_rules.py (partition)      FAIL on clock trunks only: 83 of 221 trunk nets with wire off
+                                        M5 and M6 (541 um, worst 45 um); padding and M7 PASS
+scripts/check_rules.py (tile)           FAIL on clock trunks only: 63 of 123 trunk nets with wire off
+                                        M6 and M7 (1,771 um, worst 89 um); padding PASS (7,583
+                                        cells), reserved M7 tracks PASS (966 tracks, no shape)
+scripts/check_implementation.py         IMPLEMENTATION PASS, 7 targets (start utilization 52.6%,
+                                        SLVT 5.8% in the partition, the top and the whole tile,
+                                        aspect 1.407, channels 8.64 um)
+scripts/flat_timing.tcl                 FLAT FAIL: SS setup -44.7 ps (scan_in into u_part0's first
+                                        scan flops), SS hold -56.2 ps and FF hold -22.2 ps (partition
+                                        outputs into top registers); clk_core arrival 428.6 to
+                                        661.8 ps at SS
+======================================  ===========================================================

@@ -66,6 +66,97 @@ Own checks on the second pass: the scan shift simulation of the routed netlist p
 (13,334 cells) and M7 tracks and fails on clock trunks: 83 of 221 trunk nets have
 wire off M5 and M6, 541 um in all, worst 45 um (800 um and 111 um in the first pass).
 
+Tile, first routed pass
+-----------------------
+
+The tile was taken from its placement of commit 782a7eb (built on the first pass's
+partition views, with chains stitched purely by location) through the clock tree,
+global and detailed routing, the ECO stage, fill and extraction by the stage scripts
+of commit ddd4ea0, run by hand on 6 threads in a separate folder while the partition
+was routing, with the first pass's partition views. Its GDS was then streamed again
+with the second pass's partition GDS, whose LEF is unchanged, and the whole `signoff
+run --record signoff/tile.toml` used the second pass's views. `make tile-route` was
+not run, so the tile's stage stamps do not match these databases.
+
+Clock tree. The tree builder reads the partition's insertion delay from its view (the
+mean of the max_clock_tree_path arcs, 358 ps at SS). It put the four partition pins
+and the 20 clock gates on one macro tree and padded it with 120 BUFx12f delay buffers
+in chains of up to 15, sized from its estimate before legalization. The gated groups
+then spread over 584 to 701 ps, and hold repair stopped at 9,468 buffers (RSZ-0060).
+flow/clock_tile.tcl now takes the partition pins off the tree, builds the top's tree
+alone, feeds the partitions from a balanced BUFx12f tree beside the strip, and adds
+delay buffers in front of the earlier side, timed at both corners. With it, measured
+on the built tree with one corner loaded at a time:
+
+==============================  ==================  ==================
+Group, latest arrival (ps)      SS                  FF
+==============================  ==================  ==================
+partition clock pins            225.6 to 227.9      148.2 to 150.4
+partition registers (pin plus   574.8 to 577.1      379.2 to 381.4
+view, 349.2 and 231.0)
+top gated registers, mean       608.5               349.3
+top plain registers, mean       601.3               347.9
+SRAM clock pins                 616.8 to 619.1      353.9 to 356.2
+==============================  ==================  ==================
+
+Hold repair after the tree needed 3,247 buffers and ended at +6.4 ps. Global routing
+with a flat 0.2 reserve had no overflow (M3 24%, M5 23% of capacity), and its two
+repair rounds added 609 hold buffers. Detailed routing took 2 h 8 min on 6 threads
+(7,782, 1,134, 762, 37, 2, 2 and 0 violations) with no antenna violation. The flow's
+final timing, with the first pass's views, was -54.9 ps setup (ntf_ready into the
+frame FIFO) and +0.9 ps hold.
+
+Sign-off of the tile, with the second pass's partition views and GDS:
+
+======================  ========================================================
+Check                   Result
+======================  ========================================================
+placement, grid, size,  PASS
+design, structure,
+bench, macros,
+crossings, parasitics,
+coverage, equiv,
+corners, gatesim,
+power, routing, rtl,
+mutants, exceptions,
+constrained, sdc
+slack                   FAIL: setup -59.2 ps (ntf_ready, 16 endpoints); hold
+                        -46.9 ps at SS, -29.3 at TT, -17.3 at FF (partition
+                        outputs into top registers, 287 endpoints at SS)
+electrical              FAIL: 45 pins over the 320 ps slew limit at SS, worst
+                        421 ps
+clocks                  FAIL: clock slew 111.8 ps at TT on 2 pins of
+                        u_ring_core.u_request_sync.sync_stage1 (limit 60)
+ir                      FAIL: 10.9% on VDD and 15.7% on VSS (limit 1.5%)
+drc, lvs                PASS (DRC on 175 of the die's 875 windows)
+levels                  OPEN: the partition's report is OPEN (its ir)
+======================  ========================================================
+
+The run ended ``SIGNOFF FAIL tile (not signed off): 24 passed; failed: ir, slack,
+clocks, electrical; open: levels``, with power at 227.5 mW. The tile's misses were
+entered in signoff/pending after this run, so a run now would show them as open.
+
+The hold misses come from the views. The second pass's partition has 45 ps less
+insertion delay at SS (304 against 349 ps) and 41 ps less at FF, so a tile balanced
+to the first pass's views clocks the partitions' registers early, and paths from
+partition outputs into top registers lose that margin. Rebuilding the tile on the
+current views lets the clock-tree stage balance to them.
+
+The IR drop is worst at the partitions' supply terminals, and the top's own cells see
+down to 0.652 V (6.8% on VDD). The top's grid has not been analysed yet.
+
+Own checks on the routed tile: the rules report passes padding (7,583 cells) and the
+reserved M7 tracks (966 tracks, no shape on them) and fails on clock trunks (63 of 123
+nets partly off M6 and M7, 1,771 um, worst 89 um). scripts/check_implementation.py
+passes all 7 targets (SLVT 5.8% at both levels, 170,956 cells in the tile).
+scripts/flat_timing.tcl fails at both corners: setup -44.7 ps at SS from scan_in[0]
+and scan_in[7] into the first scan flops of u_part0, and hold -56.2 ps at SS and
+-22.2 ps at FF from partition outputs into top registers. The gate-grouped chains now
+start wherever the cut between chains falls, away from the scan_in pins, which the
+scan inputs' functional timing feels. The scan shift simulation of the routed tile
+with the second pass's partition netlists passes: 9 chains hold all 39,958 scan flops
+and return every bit (32 minutes in Icarus).
+
 Partition, first pass
 ---------------------
 
