@@ -389,7 +389,8 @@ chain mixes clocks or ends on a synchronizer's first stage. Shift runs at 100 MH
 The stitching visits the registers of one clock gate at a time, nearest first, and
 then moves on to the nearest remaining gate. A scan link between two gates' subtrees
 is a hold path across their skew, so such links are kept to about one for each
-gate (the partition's figures are in the second routing record under runs).
+gate (figures in the run record Routing of both levels, section Partition, second
+pass).
 
 Timing budgets
 --------------

@@ -87,7 +87,16 @@ Open, in the order we expect to close them:
   time: the tile's detailed routing alone took 2 h 8 min on 6 threads.
 - Tile setup on ntf_ready (-59.2 ps, 16 endpoints): the stream's 515 ps input budget
   leaves too little for the FIFO's count and clock-gate enable logic.
-- Tile signal slew: 45 pins over the 320 ps limit at SS, worst 421 ps.
+- Tile signal slew: 45 pins over the 320 ps limit at SS, worst 421 ps, and clock slew
+  of 111.8 ps at the two clock pins of u_ring_core.u_request_sync.sync_stage1, which
+  sits at the end of a long leaf net.
+- Static IR drop at the tile (10.9% on VDD, 15.7% on VSS against 1.5%). The worst
+  points are the partitions' supply terminals, and the top's own cells see up to 6.8%.
+  The top's grid has not been analysed yet.
+- Scan inputs in functional timing. The gate-grouped chains start where the cut
+  between chains falls, away from the partitions' scan_in pins, and flat timing reads
+  -44.7 ps from scan_in[0] and scan_in[7] into u_part0, because the kit's scan flops
+  time SI at scan_en = 0 too. Each chain should start near its scan_in pin.
 - Static IR drop in the partition (1.82%): the SRAMs take their supply through the
   0.12 um M5 straps only. A macro grid with wider straps means a rebuild from the power
   grid.
