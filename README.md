@@ -63,8 +63,9 @@ of both levels at full size with NUM_QUEUES = 8, the vector testbench with ten r
 constraints by mode, and the team's flow from RTL to GDS with a stage database each
 (synthesis, floorplan, scan, placement, clock tree, global and detailed routing, an
 ECO stage, fill and extraction, GDS, the partition's abstract with one timing view per
-corner, and `make views` and `make signoff`). The partition has been built through all
-of it from committed files. Its whole sign-off run passes routing, DRC, LVS,
+corner, and `make views` and `make signoff`). The partition has been built from
+committed files through GDS and its abstract by `make partition-route
+partition-abstract`. Its whole sign-off run passes routing, DRC, LVS,
 equivalence, gate simulation, power, slack, clocks and electrical checks, and the scan
 shift simulation of its routed netlist passes on all eight chains. The tile is routed
 to GDS with no router violation, and its whole sign-off run passes routing, LVS,
