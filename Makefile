@@ -144,7 +144,7 @@ $(BUILD)/%/groute.stamp: $(BUILD)/%/cts.stamp FORCE
 	$(call stage,flow/groute.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/cts.odb,$(BUILD)/$*/groute.odb,\
 	  $(OPENROAD_STAGE) flow/groute.tcl $(QUIET))
 $(BUILD)/%/routed.stamp: $(BUILD)/%/groute.stamp FORCE
-	$(call stage,flow/droute.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/groute.odb,$(BUILD)/$*/routed.odb,\
+	$(call stage,flow/droute.tcl flow/trunk_guides.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/groute.odb,$(BUILD)/$*/routed.odb,\
 	  $(OPENROAD_STAGE) flow/droute.tcl $(QUIET))
 $(BUILD)/%/eco.stamp: $(BUILD)/%/routed.stamp FORCE
 	$(call stage,flow/eco.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/routed.odb,$(BUILD)/$*/eco.odb,\

@@ -7,6 +7,11 @@ open_stage $build_dir/groute.odb
 set reports $build_dir/reports
 file mkdir $reports
 
+# The global router treats the clock layer range as a preference and leaves stretches of
+# the clock trunks on lower layers where the trunk layers are full; their guides are
+# lifted onto the trunk layers, where the rules report wants the trunks
+source flow/trunk_guides.tcl
+
 # Layers as set for the global router (set_wire_models)
 set route_options [list -verbose 1]
 detailed_route -output_drc $reports/droute_drc.rpt {*}$route_options
