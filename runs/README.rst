@@ -31,6 +31,9 @@ ddd4ea0  tile       8           routed, sign-off       -59.19     n.a.       -46
 abca8be  tile       8           clock tree, repaired   +2.37      0          +7.42      n/a       n/a
 abca8be  tile       8           global route           +2.29      0          +7.69      0         n/a
 abca8be  tile       8           routed, sign-off       -6.75      -22.66     -5.61      0         0     27,846
+b8f6d75  tile       8           clock tree, repaired   +1.39      0          +7.42      n/a       n/a
+b8f6d75  tile       8           global route           +16.93     0          +5.16      0         n/a   25,335
+b8f6d75  tile       8           routed, sign-off       +14.83     0          +0.66      0         0     25,335     3,922
 =======  =========  ==========  =====================  =========  =========  =========  ========  ====  =========  ======================
 
 The 88859ce lines are the first pass through the clock tree and routing
@@ -58,6 +61,12 @@ partition-abstract` from an empty build folder, and its routed line is from the 
 sign-off run. The abca8be lines are the tile's second routed pass, built by `make
 ABSTRACT_SOURCE=groute tile-final` on the partition's global-route views; its routed
 line is sign-off's with `--only slack,clocks,electrical,power,ir` and the final views.
+
+The b8f6d75 lines are the tile's third routed pass, built by `make tile-route` on the
+partition's final views with the partition's stages held as built at 1fcffc9, and its
+routed line is from the whole sign-off run, with hold at its worst corner (FF). Its
+stages up to global routing ran before that commit, which changes only the routed
+stage, and their stamps matched it.
 
 Records:
 

@@ -95,6 +95,35 @@ scripts/scan_shift.sh tile              SCAN PASS, 9 chains hold all 39,958 scan
                                         with 275; about 30 minutes)
 ======================================  ===========================================================
 
+Own scripts on the tile's third routed pass
+------------------------------------------
+
+Run on the tile of the third routed pass (runs/routing.rst), built at commit b8f6d75,
+and the partition's third pass, in a second work tree whose build folder held them.
+scripts/tile_ir.tcl reads the power table of the tile's whole sign-off run.
+
+======================================  ===========================================================
+Script                                  Result
+======================================  ===========================================================
+scripts/check_rules.py (tile)           FAIL on clock trunks only: 49 of 120 trunk nets with wire
+                                        off M6 and M7 (191.94 um, worst 20.25 um); padding PASS
+                                        (7,583 cells), reserved M7 tracks PASS (966 tracks)
+scripts/check_implementation.py         IMPLEMENTATION PASS, 7 targets (SLVT 5.7% partition, 4.9%
+                                        top, 5.6% whole tile of 172,471 cells; aspect 1.407;
+                                        channels 8.64 um)
+scripts/check_scan_ports.py             SCAN PORTS PASS, 9 ports with one SI endpoint each, 9 SE
+                                        drivers through 29 buffers and inverters to scan_en
+scripts/flat_timing.tcl                 FLAT PASS: slow corner setup +14.8 ps, hold +7.3 ps; fast
+                                        corner setup +148.3 ps, hold +0.7 ps
+scripts/tile_ir.tcl                     TILE IR FAIL: top 1.603% on VDD (at delaybuf_5_clk_core)
+                                        and 1.341% on VSS, partition strap crossings 0.559% and
+                                        1.141% (limit 1.5%)
+scripts/scan_shift.sh tile              not yet run on this tile
+======================================  ===========================================================
+
+The partition's rules report is that of its third pass above; it has not been routed
+again.
+
 scripts/check_scan_ports.py is the proof behind the tile's one exception inside a clock
 (the scan inputs' setup in functional mode, see the specification's timing exceptions).
 Before the routed tile existed it passed on the trial tile's placed and clock-tree

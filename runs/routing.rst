@@ -1,6 +1,132 @@
 Routing of both levels
 ======================
 
+Tile, third routed pass
+-----------------------
+
+The tile was built again on the partition's final views, so that its clock-tree stage
+balances the top to the insertion delay that those views give. `make tile-route` ran
+at commit b8f6d75 with the partition's stages held as built at commit 1fcffc9 (make's
+-o on the partition's abstract and GDS stamps, since later commits change the
+partition's stage scripts but not its views). The tile's stages up to global routing ran
+before that commit, which changes only the routed stage, and their stamps matched it.
+All stages used 8 threads, with up to two other runs on the 15 cores.
+
+Detailed routing ran twice from the same global route: once with the flow as it was,
+and once with the trunks' route guides lifted onto M6 and M7 first (flow/trunk_guides.tcl,
+which moved 4,103 guide boxes of the 120 trunk nets and added 8,236 pin guides). The
+second became the flow (commit b8f6d75) and this pass's database.
+
+==============================  ========================  ========================
+Stage                           Second routed pass        Third routed pass
+==============================  ========================  ========================
+partition views                 global route (1fcffc9)    final (1fcffc9)
+slack after the tree (setup,    +2.4 / +7.4               +1.4 / +7.4
+hold, ps, estimate)
+hold buffers after the tree     275                       147
+global route, first estimate    -108.7 / -47.5            -69.8 / -44.9
+hold buffers at global route    2,109 + 4,358             3,404 + 4,133
+slack at global route end       +2.3 / +7.7               +16.9 / +5.2
+router violations by iteration  8,044 1,066 734 17 3 3 0  8,039 1,178 906 18 2 1 1 0
+detailed routing                1 h 39 min                1 h 53 min (shared)
+trunk wire off M6 and M7        1,663.86 um, 73 nets      191.94 um, 49 of 120 nets
+==============================  ========================  ========================
+
+The route without lifted guides ended with 7,975, 1,224, 811, 27, 2 and 0 violations in
+1 h 52 min and left 1,939.91 um of trunk wire off M6 and M7 in 64 nets. Global routing
+had no overflow (M3 25.8%, M5 21.7%, M6 6.8%, M7 8.9% of capacity).
+
+The whole sign-off run, `signoff run signoff/tile.toml --record -j 8`, took 2,862 s on
+the GDS streamed by the ECO and final stages of the same commit. It ran in a second
+work tree of the repository, where ../shared/lock is absent, so lock printed N/A.
+
+======================  ========================================================
+Check                   Result
+======================  ========================================================
+design, bench,          PASS
+coverage, mutants,
+gatesim, size, equiv,
+rtl, structure,
+placement, macros,
+grid, routing, power,
+lvs, corners,
+parasitics, slack,
+sdc, constrained,
+exceptions, levels,
+goals
+slack                   PASS: setup +14.8 ps at SS (core_rst_n into
+                        u_band0.partition_rst_n), hold +0.66 ps at FF
+                        (u_builder.lookup_time[42] into the table macro's
+                        wd_in[42]); shift mode: setup +229.7 ps, hold +0.66 ps
+crossings               FAIL: 8 crossings with no entry, scan_in[i] into
+                        u_part0.scan_in[i] in func mode
+drc                     FAIL: M4.W.3 (1,152 markers), M9.W.5 (12), V7.M7.EN.1
+                        (2) on 175 of the die's 875 windows
+electrical              open: 13 pins over the 320 ps slew limit at SS, worst
+                        394 ps at _13252_/B
+clocks                  open: 14 of 16 items pass; clock slew 78.4 ps at TT at
+                        u_band0.cfg_write (1 of 5,402 pins); skew 56.3 ps,
+                        port skew 22.7 ps
+ir                      open: 3.03% on VDD at u_part3 and 5.02% on VSS at
+                        u_part0, the partitions' terminals (limit 1.5%)
+======================  ========================================================
+
+The run ended ``SIGNOFF FAIL tile (not signed off): 23 passed; failed: crossings, drc;
+open: ir, clocks, electrical``, with power at 227.8 mW and 25,335 placed cells at the
+top.
+
+Crossings: the functional mode no longer checks the scan inputs' setup (commit
+76796bb), and the search takes an input with a false path as asynchronous. Each
+scan_in[i] of the eight core chains goes straight to u_part0's scan_in[i], whose view
+times it against clk_core. signoff/tile.toml now lists them as a static crossing in func
+mode, with the reason that scan_en = 0 holds the first flop's mux on D; a run of
+`--only crossings` with that entry passed (8 of 8 items). The earlier tile passes had
+not run crossings after that commit.
+
+DRC, none of it seen before since the earlier whole run of the tile came before the
+M8 and M9 grid:
+
+- M9.W.5: each of the 12 M9 supply straps is 8 um wide, and the deck allows 2 um. The
+  grid needs narrower straps, and its drop must be judged again after.
+- V7.M7.EN.1: two markers at (98.1, 346.5) um near the north edge, where a minimum-width
+  M7 supply bundle ends at its last via to M8.
+- M4.W.3: all 1,152 markers lie inside the partitions on the sketch macros
+  (fakeregfile_128x64), in pairs 0.216 um apart that repeat every 1.2 um: the edges of
+  the sketch rows' M5 supply straps, where their vias land on the macros' M4 supply
+  pins, which are 0.096 um tall (four minimum widths). The partition's own whole run
+  drew 36 of its 168 windows and none fell on those macros, so its pass does not cover
+  them.
+
+The slack misses of the second routed pass are gone: balanced to the final views, the
+top now has +14.8 ps of setup at SS and +0.66 ps of hold at FF. The slew misses fell
+from 22 to 13 pins and the clock slew from 111.0 to 78.4 ps, at the same register.
+
+IR: the worst points are still the partitions' terminals. The solver joins a hardened
+block's current to one node at the centre of each of its supply pin shapes, which for
+the partition are 14 M6 straps 201.7 um long on each net, so each partition's current
+runs along its own straps from their middles. The top's own cells read 1.56% on VDD
+(10.9 mV at delaybuf_5_clk_core, at u_part3's east edge) and 1.32% on VSS, so VDD misses
+the 1.5% there too.
+
+Own checks on this tile, run in the same work tree:
+
+==================================  ================================================
+Check                               Result
+==================================  ================================================
+scripts/check_rules.py              FAIL: clock trunks, 49 of 120 nets with wire off
+                                    M6 and M7 (191.94 um, worst 20.25 um); padding
+                                    (7,583 cells) and the 966 reserved M7 tracks pass
+scripts/check_implementation.py     PASS: 7 targets; SLVT 5.7% in the partition, 4.9%
+                                    at the top, 5.6% of the tile's 172,471 cells
+scripts/check_scan_ports.py         PASS: 9 scan inputs, one SI pin each, 9 SE
+                                    drivers through 29 buffers and inverters
+scripts/flat_timing.tcl             PASS: slow setup +14.8 ps, hold +7.3 ps; fast
+                                    setup +148.3 ps, hold +0.7 ps
+scripts/tile_ir.tcl                 FAIL: the top's own cells 1.603% on VDD at
+                                    delaybuf_5_clk_core and 1.341% on VSS; the
+                                    partitions' strap crossings 0.559% and 1.141%
+==================================  ================================================
+
 Partition, third pass
 ---------------------
 

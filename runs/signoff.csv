@@ -19,16 +19,16 @@ tile,bench_desc_per_cycle,4
 tile,bench_latency_max,10
 tile,bench_latency_min,10
 tile,bench_ntf_frames_per_cycle,0.333
-tile,cell_area_um2,3602.78
+tile,cell_area_um2,3921.64
 tile,core_area_um2,84652.6
 tile,die_area_um2,85932.9
-tile,excepted_endpoints,480
-tile,exceptions,5
-tile,hold_slack_ns,-0.046862
+tile,excepted_endpoints,489
+tile,exceptions,6
+tile,hold_slack_ns,0.00066
 tile,max_delays_ns,0.943
 tile,period_ns,0.943
-tile,power_mw,227.539
-tile,setup_slack_ns,-0.059189
+tile,power_mw,227.776
+tile,setup_slack_ns,0.014834
 tile,synth_cells,13400
-tile,timed_endpoints,26460
-tile,wire_length_um,284193
+tile,timed_endpoints,26451
+tile,wire_length_um,285021

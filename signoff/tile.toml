@@ -69,6 +69,17 @@ to = ["u_ring_node.u_core_reset_sync.sync_stage1"]
 modes = ["func"]
 reason = "the core domain's registered reset, taken into clk_ring by the two-flop jcp_sync u_core_reset_sync; the ring side refuses accesses while it is low and for 8 ring cycles after"
 
+# The functional mode does not check the scan inputs' setup (specification, Timing
+# exceptions), so the search takes them as asynchronous there. Each reaches only the SI pin
+# of its chain's first scan flop inside u_part0 (scripts/check_scan_ports.py), and
+# scan_en = 0 holds that flop's mux on D.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part0.scan_in"]
+modes = ["func"]
+reason = "in functional mode scan_en = 0 holds every scan flop's mux on D, so scan_in, which reaches only the SI pins of the chains' first flops in u_part0, is captured by no register; the scan inputs are timed in shift mode"
+
 # Power and static drop
 [power]
 mode = "func"

@@ -15,9 +15,10 @@ hold-off and sends notification frames on one 256-bit stream. Settings arrive ov
 ![Routed tile](runs/tile_routed.png)
 
 The partition is signed off: the whole sign-off run of its third pass ends
-``SIGNOFF PASS partition``. The tile is routed on the third pass's partition but is
-not signed off. Sign-off's timing, clock, electrical, power and IR checks have run on
-it, its whole run has not (see Status).
+``SIGNOFF PASS partition``. The tile is routed on that partition's final views and its
+whole sign-off run has been made, but it is not signed off: the run ends ``SIGNOFF FAIL``
+on crossings (since mended) and DRC, with slew, clock slew and IR drop open (see
+Status).
 
 Targets and results
 -------------------
@@ -26,36 +27,35 @@ Partition figures are from the partition that `make partition-route
 partition-abstract` built from an empty build folder at commit 1fcffc9, and from the
 whole `signoff run --record signoff/partition.toml` on it at commit 30b2530
 (runs/routing.rst, third pass; figures in runs/signoff.csv). Later commits change
-flow/cts.tcl and flow/groute.tcl for the tile only, so the partition's stage stamps
-from the clock tree on no longer match, though a rebuild runs the same commands. Tile figures
-are from the tile that `make ABSTRACT_SOURCE=groute tile-final` built at commit
-abca8be on the partition's global-route views (runs/routing.rst, tile second routed
-pass), judged by `signoff run signoff/tile.toml --only slack,clocks,electrical,power,ir`
-with the third pass's final views; the tile's bench, coverage and mutant figures are
-from CI's `make ci-function` on a clean clone of commit 3803e58. Slack is sign-off's,
-with extracted parasitics.
+flow/cts.tcl and flow/groute.tcl for the tile only, and flow/droute.tcl and
+flow/final.tcl for both levels, so the partition's stage stamps from the clock tree on
+no longer match; the partition has not been built again with them. Tile figures are
+from the tile that `make tile-route` built at commit b8f6d75 on the third pass's final
+views, with the partition's stages held, and from the whole `signoff run --record
+signoff/tile.toml` on it (runs/routing.rst, tile third routed pass; figures in
+runs/signoff.csv). Slack is sign-off's, with extracted parasitics.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C | 943 ps | partition: setup +21.3 ps, hold +4.6 ps over both modes and three corners; tile: setup -6.8 ps (west header inputs into u_part3), hold -5.6 ps at SS (partition outputs into top registers), TT and FF met; flat across the hierarchy: setup +0.8 ps, hold -11.6 ps at SS, fast corner met | open: missed at the tile |
+| clk_core at SS, 0.63 V, 100 C | 943 ps | partition: setup +21.3 ps, hold +4.6 ps over both modes and three corners; tile: setup +14.8 ps at SS, hold +0.66 ps at FF over both modes and three corners; flat across the hierarchy (scripts/flat_timing.tcl): setup +14.8 ps and hold +7.3 ps at SS, setup +148.3 ps and hold +0.7 ps at FF | met |
 | descriptor latency | exactly 10 cycles | 10 to 10 (bench) | met |
 | throughput | 4 descriptors per cycle per tile | 4.000 (bench) | met |
 | notification stream | at most one frame per 3 cycles | 0.333 frames per cycle sustained (bench) | met |
 | queues per partition | 8 to 24 | 8, chosen from the cell count (runs/num_queues.rst) | met |
 | cells per partition | about 24,000 | 33,237 synthesized, 36,784 routed | over the estimate, see runs/num_queues.rst |
-| cells at the top | about 12,000 | 27,846 routed, 10,314 of them hold buffers (scripts/check_implementation.py and the netlist) | over the estimate |
-| cells in the tile | about 108,000 | 174,982 routed (scripts/check_implementation.py) | over the estimate |
+| cells at the top | about 12,000 | 25,335 routed, 7,684 of them hold buffers (sign-off's placed cells; hold buffers from the stage logs) | over the estimate |
+| cells in the tile | about 108,000 | 172,471 routed (scripts/check_implementation.py) | over the estimate |
 | SRAM macros | 22 | 22 (5 per partition, 2 at the top) | met |
 | partition utilization at the floorplan | 53% | 52.6% at the floorplan, 56.9% routed | met at the floorplan |
 | die area | | partition 203.904 x 77.760 um (15,856 um2), tile 247.104 x 347.760 um (85,933 um2) | |
 | tile outline | 1.4:1, channels at most 12 um | 1.407, 8.64 um channels | met |
-| SLVT share | at most 25% | routed partition 5.7%, routed top 4.3%, whole tile 5.5% | met |
-| clock skew and insertion delay | balanced trees; port registers within 5% or 30 ps of the mean | partition: mean arrival 294 ps, skew 70.7 ps, port skew 27.6 ps, clock slew 48.0 ps at SS (sign-off); tile: clock slew 111.0 ps at 1 of 5,402 pins at TT (u_band0.cfg_write), the other 14 of sign-off's 16 clock items pass | partition met; tile open |
-| manufacturability rules | zero violations on the routed database | padding and M7 tracks clean at both levels; clock trunks partly off their layers (partition 78 of 185 nets, 626.67 um; tile 73 of 122 nets, 1,663.86 um) | open: missed |
-| static IR drop | 1.0% partition, 1.5% top | partition 0.999% VDD, 0.877% VSS; tile (sign-off) 3.03% VDD, 5.02% VSS at the partitions' supply terminals; tile with the partitions' current spread over their strap crossings (scripts/tile_ir.tcl) 1.262% VDD, 1.436% VSS | partition met; tile open |
+| SLVT share | at most 25% | routed partition 5.7%, routed top 4.9%, whole tile 5.6% | met |
+| clock skew and insertion delay | balanced trees; port registers within 5% or 30 ps of the mean | partition: mean arrival 294 ps, skew 70.7 ps, port skew 27.6 ps, clock slew 48.0 ps at SS (sign-off); tile: mean arrival 547 ps at SS, skew 56.3 ps, port skew 22.7 ps; clock slew 78.4 ps at 1 of 5,402 pins at TT (u_band0.cfg_write), the other 14 of sign-off's 16 clock items pass | partition met; tile open |
+| manufacturability rules | zero violations on the routed database | padding and M7 tracks clean at both levels; clock trunks partly off their layers (partition 78 of 185 nets, 626.67 um, routed before the flow lifted the trunks' guides; tile 49 of 120 nets, 191.94 um) | open: missed |
+| static IR drop | 1.0% partition, 1.5% top | partition 0.999% VDD, 0.877% VSS; tile (sign-off) 3.03% VDD, 5.02% VSS at the partitions' supply terminals and 1.56% VDD, 1.32% VSS at the top's own cells; with the partitions' current spread over their strap crossings (scripts/tile_ir.tcl) 1.603% VDD, 1.341% VSS at the top's cells | partition met; tile open: missed at the top's cells by the partitions' east edge |
 | coverage | 90% of lines and branches | partition 99.1% / 98.6%, tile 99.5% / 98.9% | met |
 | mutants | 85% of 30, 70% of 20 in control | partition 29/30 and 19/20, tile 27/30 and 20/20 | met |
-| sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; tile not yet run whole on this build (slack, electrical and ir miss) | not signed off at the tile |
+| sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; tile SIGNOFF FAIL: crossings (mended since, `--only crossings` passes) and DRC (three rules) fail; slew, clock slew and IR are open | not signed off at the tile |
 
 Status
 ------
@@ -69,11 +69,11 @@ corner, and `make views` and `make signoff`). The partition is built from commit
 files through GDS and its abstract by `make partition-route partition-abstract`, and
 its whole sign-off run passes every check, static IR drop included (0.999% on VDD
 after the sketch rows got M5 straps of their own). Its scan shift simulation passes on
-all eight chains. The tile is routed to GDS with no router violation on
-the global-route views of the same partition (`make ABSTRACT_SOURCE=groute
-tile-final`, then `make tile-gds` with the partition's GDS), and its rules (padding,
-M7 tracks), implementation targets, scan port proof, own IR check and scan shift
-simulation (9 chains, 39,958 flops) pass.
+all eight chains. The tile is built by `make tile-route` on the partition's final views
+and routed to GDS with no router violation; its whole sign-off run passes slack in
+both modes at all three corners, and 23 checks in all. Its implementation targets, scan
+port proof, flat timing across both levels and scan shift simulation pass (see
+runs/own_scripts.rst).
 
 RTL freeze is declared at commit 309638f. The RTL itself last changed at commit
 ccae0e7, and no later commit touches rtl/. Coverage runs in CI (`make ci-function`).
@@ -87,30 +87,32 @@ checked in both modes). scripts/check_scan_ports.py proves that reach on the net
 
 Open, in the order we expect to close them:
 
-- The tile on the partition's final views. The routed tile was balanced to the
-  global-route views, whose insertion delay is 24 ps longer at SS, and that is the
-  tile's setup miss (-6.8 ps, 8 endpoints, west header inputs into u_part3) and hold
-  miss (-5.6 ps at SS, 32 endpoints, partition outputs into top registers), and most of
-  the flat hold miss (-11.6 ps at SS). `make tile-route` on the final views rebuilds it;
-  its stages took about 2 h 50 min here. A whole sign-off run follows on that build.
-- Tile signal slew: 22 pins over the 320 ps limit at SS, worst 366 ps, and clock slew
-  of 111.0 ps at TT at one register (u_band0.cfg_write) on a long leaf net. The repair ECO
-  beside the chain (flow/eco_repair.tcl) mends such pins but has not finished a routed
-  tile yet.
-- Static IR drop at the tile in sign-off's analysis (3.03% on VDD, 5.02% on VSS), worst
-  at the partitions' supply terminals. Sign-off takes each partition's current in at few
-  nodes of its straps. The own check, which spreads it over the strap crossings, passes
-  at 1.436%.
-- Clock trunks held to M5 and M6 (M6 and M7 at the top). The global router treats the
-  clock layer range as a preference and lowers a trunk's bottom layer where M5 and M6
-  lack capacity, and the detailed router follows those guides. Lifting the trunks'
-  guides before detailed routing (flow/trunk_guides.tcl, not yet in the flow) left
-  106 um off the trunk layers after one routing pass of the partition, against 627 um
-  in the flow's route. It has not been routed to the end.
+- Tile DRC (sign-off's deck on 175 of the die's 875 windows). M9.W.5: the 12 M9 supply
+  straps are 8 um wide against a limit of 2 um, so the grid needs narrower straps and
+  its drop must be judged again. V7.M7.EN.1: two markers near the north edge, where a
+  minimum-width M7 supply bundle ends at its last via. M4.W.3: 1,152 markers inside the
+  partitions, on the sketch macros, where the vias of the sketch rows' M5 straps land
+  on the macros' 0.096 um M4 supply pins. The last is in the partition's own layout:
+  its whole run drew 36 of its 168 windows and none fell on those macros, so its
+  ``SIGNOFF PASS`` does not cover them, and the partition must be mended and run again.
+- Tile signal slew: 13 pins over the 320 ps limit at SS, worst 394 ps, and clock slew of
+  78.4 ps at TT at one register (u_band0.cfg_write) on a long leaf net. The repair ECO
+  beside the chain (flow/eco_repair.tcl) repairs such pins and routes the changes; it
+  has not yet finished on a routed tile.
+- Static IR drop at the tile: 1.56% on VDD at the top's own cells beside u_part3's east
+  edge in sign-off (1.603% in scripts/tile_ir.tcl), against 1.5%. Sign-off's worst
+  points, 3.03% and 5.02%, are the partitions' terminals, where its solver joins each
+  partition's whole current to the middle of each of its 201.7 um M6 supply straps.
+- Clock trunks held to M5 and M6 (M6 and M7 at the top). The routed stage now lifts the
+  trunks' global-route guides onto those layers (flow/trunk_guides.tcl), which cut the
+  tile's trunk wire off M6 and M7 from 1,939.91 um to 191.94 um; the rest, in 49 of 120
+  nets, is still off. The partition has not been routed with it.
+- The partition rebuilt with the current flow: its stage stamps from the clock tree on
+  no longer match the scripts, which have changed since commit 1fcffc9.
 - `make signoff` has not been run from a clean checkout, so its time is not known. The
   partition's stages took 2 h 48 min from an empty build folder on 8 threads, 2 h 14 min
-  of it in detailed routing, and the tile's 2 h 48 min, 1 h 39 min of it in detailed
-  routing. `make views` has not been run on these databases.
+  of it in detailed routing, and the tile's about 2 h 50 min, 1 h 53 min of it in
+  detailed routing. `make views` has not been run on these databases.
 
 Running it
 ----------
