@@ -72,8 +72,7 @@ after the sketch rows got M5 straps of their own). Its scan shift simulation pas
 all eight chains. The tile is built by `make tile-route` on the partition's final views
 and routed to GDS with no router violation; its whole sign-off run passes slack in
 both modes at all three corners, and 23 checks in all. Its implementation targets, scan
-port proof, flat timing across both levels and scan shift simulation pass (see
-runs/own_scripts.rst).
+port proof and flat timing across both levels pass (see runs/own_scripts.rst).
 
 RTL freeze is declared at commit 309638f. The RTL itself last changed at commit
 ccae0e7, and no later commit touches rtl/. Coverage runs in CI (`make ci-function`).
