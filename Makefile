@@ -149,10 +149,11 @@ $(BUILD)/%/routed.stamp: $(BUILD)/%/groute.stamp FORCE
 $(BUILD)/%/eco.stamp: $(BUILD)/%/routed.stamp FORCE
 	$(call stage,flow/eco.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/routed.odb,$(BUILD)/$*/eco.odb,\
 	  $(OPENROAD_STAGE) flow/eco.tcl $(QUIET))
-# A trial ECO that repairs slew, clock slew and hold on extracted parasitics and routes the
-# changes; it writes eco_repair.odb beside the chain and is not part of it yet
-$(BUILD)/%/eco_repair.stamp: $(BUILD)/%/routed.stamp FORCE
-	$(call stage,flow/eco_repair.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/routed.odb,$(BUILD)/$*/eco_repair.odb,\
+# A trial ECO after the SRAM clock check: slew, clock slew, setup and hold repaired on
+# extracted parasitics, and the changes routed. It writes eco_repair.odb beside the chain:
+# on the tile's third pass its detailed route stalled at 393 violations.
+$(BUILD)/%/eco_repair.stamp: $(BUILD)/%/eco.stamp FORCE
+	$(call stage,flow/eco_repair.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/eco.odb,$(BUILD)/$*/eco_repair.odb,\
 	  $(OPENROAD_STAGE) flow/eco_repair.tcl $(QUIET))
 $(BUILD)/%/final.stamp: $(BUILD)/%/eco.stamp FORCE
 	$(call stage,flow/final.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/eco.odb,$(BUILD)/$*/final.odb,\

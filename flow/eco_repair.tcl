@@ -1,8 +1,9 @@
-# Trial ECO on the routed database: repairs on extracted parasitics, then incremental routing
+# Trial ECO on the routed database, after the SRAM clock check (flow/eco.tcl): slew, clock
+# slew, setup and hold repaired on extracted parasitics, then incremental routing
 source flow/kit.tcl
 
 set ::clock_tree_built 1
-open_stage $build_dir/routed.odb
+open_stage $build_dir/eco.odb
 source flow/rules.tcl
 
 set block [ord::get_db_block]
@@ -13,10 +14,10 @@ file delete -force $reports/eco_drc.rpt
 # Extraction reorders the wires that it reads and loses the router's patches, so the routed
 # database is extracted in a session of its own and this one reads the SPEF
 set extraction [join [list \
-  "read_db $build_dir/routed.odb" \
+  "read_db $build_dir/eco.odb" \
   "define_process_corner -ext_model_index 0 X" \
   "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules" \
-  "write_spef $build_dir/eco_routed.spef"] \n]
+  "write_spef $build_dir/eco_before.spef"] \n]
 exec openroad -exit -no_init -no_splash -threads [ord::thread_count] -log $build_dir/eco_extract.log \
   << $extraction > /dev/null
 
@@ -24,7 +25,7 @@ exec openroad -exit -no_init -no_splash -threads [ord::thread_count] -log $build
 # changes; the extracted parasitics then take over every net
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/eco_routed.spef
+  read_spef -corner $corner $build_dir/eco_before.spef
 }
 
 # Sign-off holds registers' clock pins to 60 ps at the typical corner, which the flow does
@@ -149,6 +150,23 @@ foreach net [$block getNets] {
   }
 }
 
+# Each of those registers gets a clock buffer of its own beside its clock pin. They go in
+# before the global route, which then routes their nets: put in during the incremental
+# session, their nets had no global route and setup repair stopped on them (GRT-0703).
+set clock_buffer BUFx4_ASAP7_75t_L
+set index 0
+foreach pin $clock_loads {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  puts "ECO: [get_full_name $pin] ([format %.1f [corner_slew $pin slow]] ps) gets a clock\
+    buffer on [get_full_name [get_nets -of_objects $pin]]"
+  # Without names of its own, insert_buffer crashes while it names the new cell
+  insert_buffer -buffer_cell $clock_buffer -load_pins $pin -location $location \
+    -buffer_name eco_clock_buffer_$index -net_name eco_clock_net_$index
+  incr index
+}
+
 # Repair with the global router following the changed nets, as in the global-route stage.
 # The guides in the database leave some nets' global routes short of a pin, and the
 # resizer stops on them (RSZ-0074), so the global routes are rebuilt from the wires.
@@ -165,21 +183,6 @@ global_route -congestion_report_file $reports/eco_congestion.rpt
 global_route -start_incremental
 
 repair_design
-
-# Each of those registers gets a clock buffer of its own beside its clock pin
-set clock_buffer BUFx4_ASAP7_75t_L
-set index 0
-foreach pin $clock_loads {
-  set iterm [sta::sta_to_db_pin $pin]
-  lassign [$iterm getAvgXY] found x y
-  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  puts "ECO: [get_full_name $pin] ([format %.1f [corner_slew $pin slow]] ps) gets a clock\
-    buffer on [get_full_name [get_nets -of_objects $pin]]"
-  # Without names of its own, insert_buffer crashes while it names the new cell
-  insert_buffer -buffer_cell $clock_buffer -load_pins $pin -location $location \
-    -buffer_name eco_clock_buffer_$index -net_name eco_clock_net_$index
-  incr index
-}
 
 # The setup margin covers the difference between this extraction and sign-off's. Setup
 # repair can still stop with GRT-0703 on a global route rebuilt from wires; what it

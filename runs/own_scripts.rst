@@ -118,7 +118,8 @@ scripts/flat_timing.tcl                 FLAT PASS: slow corner setup +14.8 ps, h
 scripts/tile_ir.tcl                     TILE IR FAIL: top 1.603% on VDD (at delaybuf_5_clk_core)
                                         and 1.341% on VSS, partition strap crossings 0.559% and
                                         1.141% (limit 1.5%)
-scripts/scan_shift.sh tile              not yet run on this tile
+scripts/scan_shift.sh tile              SCAN PASS, 9 chains hold all 39,958 scan flops and return
+                                        every bit (about 30 minutes)
 ======================================  ===========================================================
 
 The partition's rules report is that of its third pass above; it has not been routed

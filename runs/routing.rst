@@ -108,6 +108,20 @@ runs along its own straps from their middles. The top's own cells read 1.56% on 
 (10.9 mV at delaybuf_5_clk_core, at u_part3's east edge) and 1.32% on VSS, so VDD misses
 the 1.5% there too.
 
+The trial repair ECO (flow/eco_repair.tcl) ran on this tile's database after the SRAM
+clock check, in the main build folder, with its clock buffers now put in before its
+global route (on the second routed pass, put in during the incremental session, their
+nets had no global route and setup repair stopped with GRT-0703). On its extraction it
+read setup +14.8 ps and hold +16.9 ps at SS, hold +0.7 ps at FF, 13 slew violations at SS
+and two register clock pins over 60 ps at SS (89.8 ps at u_band0.cfg_write, whose
+leaf buffer stands 104 um away, and 67.0 ps at u_band1.u_stage.cn_valid_before on the
+same leaf net). It inserted 24 buffers on 25 nets for slew, two clock buffers and 36
+hold buffers (62 cells new, resized or moved, 123 nets to route again). Its detailed
+route stopped once on DRT-1231 (answer_done's SE pin had no access point; that net was
+routed again), and the second attempt went 1,075, 418, 410, 394, 393, 393 and 393
+violations over its first seven iterations, about 6 minutes each, so we stopped it. The
+ECO stays beside the chain, and the fixes have to move ahead of detailed routing.
+
 Own checks on this tile, run in the same work tree:
 
 ==================================  ================================================

@@ -72,7 +72,8 @@ after the sketch rows got M5 straps of their own). Its scan shift simulation pas
 all eight chains. The tile is built by `make tile-route` on the partition's final views
 and routed to GDS with no router violation; its whole sign-off run passes slack in
 both modes at all three corners, and 23 checks in all. Its implementation targets, scan
-port proof and flat timing across both levels pass (see runs/own_scripts.rst).
+port proof, flat timing across both levels and scan shift simulation (9 chains, 39,958
+flops) pass (see runs/own_scripts.rst).
 
 RTL freeze is declared at commit 309638f. The RTL itself last changed at commit
 ccae0e7, and no later commit touches rtl/. Coverage runs in CI (`make ci-function`).
@@ -95,9 +96,11 @@ Open, in the order we expect to close them:
   its whole run drew 36 of its 168 windows and none fell on those macros, so its
   ``SIGNOFF PASS`` does not cover them, and the partition must be mended and run again.
 - Tile signal slew: 13 pins over the 320 ps limit at SS, worst 394 ps, and clock slew of
-  78.4 ps at TT at one register (u_band0.cfg_write) on a long leaf net. The repair ECO
-  beside the chain (flow/eco_repair.tcl) repairs such pins and routes the changes; it
-  has not yet finished on a routed tile.
+  78.4 ps at TT at one register (u_band0.cfg_write), which hangs 104 um from its leaf
+  buffer. The trial repair ECO (flow/eco_repair.tcl, beside the chain) mended them on
+  extracted parasitics with 62 new or resized cells, but its detailed route of the
+  changes stalled at 393 violations, so the repair has to move before detailed routing:
+  a slew margin in the global-route stage's repair and the clock-tree stage's leaves.
 - Static IR drop at the tile: 1.56% on VDD at the top's own cells beside u_part3's east
   edge in sign-off (1.603% in scripts/tile_ir.tcl), against 1.5%. Sign-off's worst
   points, 3.03% and 5.02%, are the partitions' terminals, where its solver joins each
