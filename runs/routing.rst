@@ -93,9 +93,13 @@ M8 and M9 grid:
 - M4.W.3: all 1,152 markers lie inside the partitions on the sketch macros
   (fakeregfile_128x64), in pairs 0.216 um apart that repeat every 1.2 um: the edges of
   the sketch rows' M5 supply straps, where their vias land on the macros' M4 supply
-  pins, which are 0.096 um tall (four minimum widths). The partition's own whole run
-  drew 36 of its 168 windows and none fell on those macros, so its pass does not cover
-  them.
+  pins, which are 0.096 um tall (four minimum widths). At the tile the partition's GDS
+  is read as drawn, with the kit's macros as empty cells, so each via's M4 shape stands
+  alone. In the partition's own runs sign-off takes the macros as black boxes; its deck
+  passed there in the whole run and in two more draws of 36 of the 168 windows
+  (`signoff run signoff/partition.toml --only drc --seed 2`, then `--seed 3`, each with
+  its own --out), but whether any of those windows covered the macros' supply pins has
+  not been established.
 
 The slack misses of the second routed pass are gone: balanced to the final views, the
 top now has +14.8 ps of setup at SS and +0.66 ps of hold at FF. The slew misses fell

@@ -92,9 +92,11 @@ Open, in the order we expect to close them:
   its drop must be judged again. V7.M7.EN.1: two markers near the north edge, where a
   minimum-width M7 supply bundle ends at its last via. M4.W.3: 1,152 markers inside the
   partitions, on the sketch macros, where the vias of the sketch rows' M5 straps land
-  on the macros' 0.096 um M4 supply pins. The last is in the partition's own layout:
-  its whole run drew 36 of its 168 windows and none fell on those macros, so its
-  ``SIGNOFF PASS`` does not cover them, and the partition must be mended and run again.
+  on the macros' 0.096 um M4 supply pins. Those vias are the partition's: at the tile
+  its GDS is read as drawn, with the kit's macros as empty cells, so each via's M4
+  shape stands alone. In the partition's own runs sign-off takes the macros as black
+  boxes, and its deck passed there on three draws of windows (the whole run, seeds 2
+  and 3); whether those windows covered the macros' supply pins is not established.
 - Tile signal slew: 13 pins over the 320 ps limit at SS, worst 394 ps, and clock slew of
   78.4 ps at TT at one register (u_band0.cfg_write), which hangs 104 um from its leaf
   buffer. The trial repair ECO (flow/eco_repair.tcl, beside the chain) mended them on
