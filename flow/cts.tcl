@@ -142,59 +142,6 @@ foreach pair $sram_clock_pins {
   $iterm connect [dict get $sram_nets [$inst getName]]
 }
 
-# The tree builder can cluster a register far from its leaf buffer: at the tile one hung
-# 104 um from it, alone at the end of the leaf net, and broke the clock slew limit after
-# routing. Such a register moves to the nearest leaf net of the same ungated tree.
-set stray_limit [expr {40 * [$block getDbUnitsPerMicron]}]
-foreach port {clk_core clk_ring} {
-  set bterm [$block findBTerm $port]
-  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-    continue
-  }
-  set leaves {}
-  foreach leaf [leaf_nets [$bterm getNet]] {
-    set driver [net_driver $leaf]
-    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      lassign [$driver getAvgXY] found x y
-      lappend leaves [list $leaf $x $y]
-    }
-  }
-  set strays {}
-  foreach entry $leaves {
-    lassign $entry leaf leaf_x leaf_y
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isInputSignal] && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
-        lassign [$iterm getAvgXY] found x y
-        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-        if {$distance > $stray_limit} {
-          lappend strays [list $iterm $leaf $distance]
-        }
-      }
-    }
-  }
-  foreach stray $strays {
-    lassign $stray iterm leaf distance
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    set best_distance $distance
-    foreach entry $leaves {
-      lassign $entry other other_x other_y
-      set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-      if {$other_distance < $best_distance} {
-        set best $other
-        set best_distance $other_distance
-      }
-    }
-    if {$best ne ""} {
-      $iterm disconnect
-      $iterm connect $best
-      puts [format "Clock tree: %s moved from %s (%.1f um) to %s (%.1f um)" \
-        [[$iterm getInst] getName] [$leaf getName] [ord::dbu_to_microns $distance] \
-        [$best getName] [ord::dbu_to_microns $best_distance]]
-    }
-  }
-}
-
 # Propagated clocks, and port budgets from the built tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
