@@ -126,6 +126,16 @@ routed again), and the second attempt went 1,075, 418, 410, 394, 393, 393 and 39
 violations over its first seven iterations, about 6 minutes each, so we stopped it. The
 ECO stays beside the chain, and the fixes have to move ahead of detailed routing.
 
+Two changes ahead of detailed routing were then tried on this pass's placement, in a
+folder of their own, and are not in the flow. The clock-tree stage moved each register
+hung over 40 um from its leaf buffer to the nearest leaf net of the same ungated tree:
+7 registers, u_band0.cfg_write from 106.1 to 2.0 um; the stage ended as before (+1.39 ps
+setup, +7.42 ps hold, 141 hold buffers against 147). The global-route stage then
+repaired with a 25% slew margin, which found 188 slew violations in its first round
+against 60. Its first estimate, before any repair, read -209.8 ps setup and -53.1 ps
+hold, against -69.8 and -44.9 ps in the flow's route, and the run was stopped before its
+repair ended, so neither change has been judged at global route.
+
 Own checks on this tile, run in the same work tree:
 
 ==================================  ================================================

@@ -101,8 +101,13 @@ Open, in the order we expect to close them:
   78.4 ps at TT at one register (u_band0.cfg_write), which hangs 104 um from its leaf
   buffer. The trial repair ECO (flow/eco_repair.tcl, beside the chain) mended them on
   extracted parasitics with 62 new or resized cells, but its detailed route of the
-  changes stalled at 393 violations, so the repair has to move before detailed routing:
-  a slew margin in the global-route stage's repair and the clock-tree stage's leaves.
+  changes stalled at 393 violations, so the repair has to move before detailed routing.
+  Two such changes were tried on the third pass's placement and are not in the flow:
+  moving registers hung over 40 um from their leaf buffer to the nearest leaf of the
+  same tree in the clock-tree stage (7 registers, u_band0.cfg_write from 106.1 to 2.0 um,
+  the stage's slack unchanged), and a 25% slew margin in the global-route stage's
+  repair. The global route after them read -209.8 ps setup at its first estimate,
+  against -69.8 ps in the flow's route, and was stopped before its repair ended.
 - Static IR drop at the tile: 1.56% on VDD at the top's own cells beside u_part3's east
   edge in sign-off (1.603% in scripts/tile_ir.tcl), against 1.5%. Sign-off's worst
   points, 3.03% and 5.02%, are the partitions' terminals, where its solver joins each
