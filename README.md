@@ -27,9 +27,9 @@ Partition figures are from the partition that `make partition-route
 partition-abstract` built from an empty build folder at commit 1fcffc9, and from the
 whole `signoff run --record signoff/partition.toml` on it at commit 30b2530
 (runs/routing.rst, third pass; figures in runs/signoff.csv). Later commits change
-flow/cts.tcl and flow/groute.tcl for the tile only, and flow/droute.tcl and
-flow/final.tcl for both levels, so the partition's stage stamps from the clock tree on
-no longer match; the partition has not been built again with them. Tile figures are
+flow/cts.tcl and flow/groute.tcl for the tile only, and flow/droute.tcl for both
+levels, so the partition's stage stamps from the clock tree on no longer match; the
+partition has not been built again with them. Tile figures are
 from the tile that `make tile-route` built at commit b8f6d75 on the third pass's final
 views, with the partition's stages held, and from the whole `signoff run --record
 signoff/tile.toml` on it (runs/routing.rst, tile third routed pass; figures in
@@ -83,7 +83,9 @@ The tile has one timing exception inside a clock beyond those of the partition: 
 functional mode the scan inputs' setup is not checked, since the plan budgets scan
 ports in shift mode only and scan_en = 0 keeps SI out of every flop there (hold stays
 checked in both modes). scripts/check_scan_ports.py proves that reach on the netlists
-(runs/own_scripts.rst).
+(runs/own_scripts.rst). Since that exception makes sign-off's crossing search take the
+scan inputs as asynchronous in functional mode, signoff/tile.toml lists scan_in into
+u_part0's scan_in as a static crossing there, with that reason.
 
 Open, in the order we expect to close them:
 
@@ -131,8 +133,8 @@ vectors match their generator, runs the four-state reset simulation, runs the
 sign-off command's lock, design, bench, coverage and mutant checks at both levels,
 takes the partition through global placement with the flow's own checks, and runs
 the sign-off command's early checks at both levels. It ends with a line
-`N passed, N failed`. On a clean clone of commit 5b8ffb9 it passed in 1,214 s (20
-minutes) while other runs shared the machine, most of it in the early check of the
+`N passed, N failed`. On a clean clone of commit 7fe72d4 it passed in 1,138 s (19
+minutes, 5 steps) while other runs shared the machine, most of it in the early check of the
 tile, which needs the partition's placed abstract and the tile's synthesis. The early
 check takes that abstract from the placed partition (ABSTRACT_SOURCE=placed), so CI
 never routes.
