@@ -38,7 +38,8 @@ had no overflow (M3 25.8%, M5 21.7%, M6 6.8%, M7 8.9% of capacity).
 
 The whole sign-off run, `signoff run signoff/tile.toml --record -j 8`, took 2,862 s on
 the GDS streamed by the ECO and final stages of the same commit. It ran in a second
-work tree of the repository, where ../shared/lock is absent, so lock printed N/A.
+work tree of the repository, where the lock check found no locked copy to compare with
+and printed N/A.
 
 ======================  ========================================================
 Check                   Result
