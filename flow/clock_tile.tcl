@@ -266,3 +266,50 @@ foreach iterm [$clock_net getITerms] {
 }
 balance "partition against top registers" $partition_pins [concat $ungated $gated] \
   [view_delays [lindex $partition_pins 0]] {} [list $feed_input] $top_loads
+
+# A register that the tree builder hung far from its leaf buffer gets a repeater midway
+# along that branch, on the same leaf: on the third pass u_band0.cfg_write hung 104 um
+# from its leaf buffer and read 78.4 ps of clock slew after routing (limit 60 ps). Moving
+# such registers to another leaf changed their arrival and cost 140 ps of setup at the
+# global route, so the branch keeps its leaf and gets the repeater's delay instead.
+set reach_limit [expr {60 * $units}]
+proc clock_reach_repeaters {limit} {
+  global block delay_buffer
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $limit} {
+        continue
+      }
+      set out [new_net clk_reach_$count]
+      $iterm disconnect
+      $iterm connect $out
+      set input [new_buffer $delay_buffer clkbuf_reach_$count [expr {($x + $driver_x) / 2}] \
+        [expr {($y + $driver_y) / 2}] $out]
+      $input connect $net
+      puts [format "Clock tree: %s hangs %.1f um from %s, repeater clkbuf_reach_%d midway" \
+        [[$iterm getInst] getName] [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDbUnitsPerMicron])}] \
+        [[$driver getInst] getName] $count]
+      incr count
+    }
+  }
+  return $count
+}
+puts "Clock tree: [clock_reach_repeaters $reach_limit] repeaters on far register branches"
