@@ -12,7 +12,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 # the tile instantiates; set it only to size a partition on its own.
 NUM_QUEUES :=
 CLOCK_PERIOD := 943
-THREADS := 8
+THREADS := 12
 SETTINGS = NUM_QUEUES=$(NUM_QUEUES) CLOCK_PERIOD=$(CLOCK_PERIOD) THREADS=$(THREADS)
 
 # Timing-driven global placement of the partition, which its own stage hash includes
