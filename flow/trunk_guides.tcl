@@ -77,6 +77,14 @@ proc trunk_gcell_span {grid index die_max} {
   return [list $low $high]
 }
 
+# A span from low to high widened by one gcell on each side, within the die
+proc trunk_widen {grid low high die_max} {
+  set first [expr {max([trunk_gcell $grid $low] - 1, 0)}]
+  set last [expr {min([trunk_gcell $grid [expr {$high - 1}]] + 1, [llength $grid] - 1)}]
+  return [list [lindex [trunk_gcell_span $grid $first $die_max] 0] \
+    [lindex [trunk_gcell_span $grid $last $die_max] 1]]
+}
+
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set die [$block getDieArea]
@@ -103,9 +111,11 @@ set trunks [trunk_nets $block]
 set changed_nets 0
 set moved_guides 0
 set added_guides 0
+set widened_guides 0
 foreach net $trunks {
   set boxes [dict create]
   set moved 0
+  set widened 0
 
   # FastRoute treats the clock layer range as a preference and leaves trunk stretches on
   # M2 to M4 where the trunk layers are full. Those guides move to the trunk layer of the
@@ -120,7 +130,27 @@ foreach net $trunks {
       incr moved
     }
     set box [$guide getBox]
-    set key [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set x_low [$box xMin]
+    set y_low [$box yMin]
+    set x_high [$box xMax]
+    set y_high [$box yMax]
+    # A trunk-layer guide one gcell wide can lie on a supply strap that fills that gcell's
+    # tracks; the router then leaves the guide for a lower layer. On the fourth pass the
+    # partition's remaining M4 stretches lay under its M6 straps and the tile's M5 stretches
+    # beside an M7 strap bundle, inside such gcells. The guide is widened by one gcell on
+    # each side across the layer's direction, so that the trunk can pass beside the strap.
+    set level [$layer getRoutingLevel]
+    if {$level >= $trunk_bottom && $level <= $trunk_top} {
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        lassign [trunk_widen $grid_y $y_low $y_high [$die yMax]] y_low y_high
+      } else {
+        lassign [trunk_widen $grid_x $x_low $x_high [$die xMax]] x_low x_high
+      }
+      if {$x_low != [$box xMin] || $y_low != [$box yMin] || $x_high != [$box xMax] || $y_high != [$box yMax]} {
+        incr widened
+      }
+    }
+    set key [list [$layer getName] $x_low $y_low $x_high $y_high]
     if {![dict exists $boxes $key]} {
       dict set boxes $key [list $layer $via_layer [$guide isCongested] [$guide isConnectedToTerm]]
     }
@@ -171,7 +201,7 @@ foreach net $trunks {
     }
   }
 
-  if {$moved == 0 && $added == 0} {
+  if {$moved == 0 && $added == 0 && $widened == 0} {
     continue
   }
   foreach guide [$net getGuides] {
@@ -186,6 +216,8 @@ foreach net $trunks {
   incr changed_nets
   incr moved_guides $moved
   incr added_guides $added
+  incr widened_guides $widened
 }
 puts "Trunk guides: [llength $trunks] trunk nets, $changed_nets changed, $moved_guides guides moved\
-  onto [join $clock_layers { and }], $added_guides pin guides added"
+  onto [join $clock_layers { and }], $widened_guides guides widened by a gcell on each side,\
+  $added_guides pin guides added"
