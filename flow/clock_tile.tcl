@@ -38,28 +38,65 @@ proc new_buffer {master name x y output} {
   return [$inst findITerm A]
 }
 
-# Partition feed, balanced over the column: each buffer sits midway between the two it
-# drives, and a partition pin is driven from just outside its block
+# Clock nets that the tile's own steps make stay short. The global router keeps a clock
+# net on the trunk layers only where no register or partition clock pin hangs on it, and
+# the tree's estimate takes every clock wire on the trunk layer. On the fifth pass the
+# root of the gated tree stood 158 um from the clock port, and the delay buffers' net to
+# it, estimated at 15 ps at the fast corner, was routed on M2 to M4 and cost 83 ps (240 ps
+# of slew), so the gated registers were clocked about 70 ps late against the plain ones.
+# Each partition pin was driven from a buffer midway between two partitions, 43 um from
+# each; those leaf nets went to M2 to M4 as well and put the four partitions' clocks 43 ps
+# apart at the global route, where the placement estimate had them within 2 ps.
+set span_limit [expr {40 * $units}]
+set span_index 0
+
+# Repeaters on the way from a driver at (x, y) to a load, evenly spaced and at most
+# span_limit apart; gives the pin that the driver's net is to take in the load's place
+proc span_chain {load x y} {
+  global feed_buffer span_limit span_index units
+  lassign [$load getAvgXY] found load_x load_y
+  set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+  set steps [expr {int(ceil($distance / double($span_limit)))}]
+  for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
+    set net [new_net clk_span_[incr span_index]]
+    $load disconnect
+    $load connect $net
+    set fraction [expr {double($step) / $steps}]
+    set load [new_buffer $feed_buffer clkbuf_span_$span_index \
+      [expr {$x + $fraction * ($load_x - $x)}] [expr {$y + $fraction * ($load_y - $y)}] $net]
+  }
+  if {$steps > 1} {
+    puts [format "Clock tree: %d repeaters over %.1f um" [expr {$steps - 1}] \
+      [expr {$distance / double($units)}]]
+  }
+  return $load
+}
+
+# Partition feed, balanced over the column: each partition pin has a buffer of its own
+# just outside its block, and each buffer above sits midway between the two it drives,
+# with repeaters on the way to each
 proc feed_tree {pins} {
   global feed_buffer feed_index units
   set index [incr feed_index]
   set net [new_net clk_partition_feed_$index]
-  if {[llength $pins] <= 2} {
-    set loads $pins
-  } else {
-    set half [expr {[llength $pins] / 2}]
-    set loads [list [feed_tree [lrange $pins 0 $half-1]] [feed_tree [lrange $pins $half end]]]
+  if {[llength $pins] == 1} {
+    set pin [lindex $pins 0]
+    lassign [$pin getAvgXY] found x y
+    set x [expr {[[[$pin getInst] getBBox] xMax] + 2 * $units}]
+    $pin connect $net
+    return [new_buffer $feed_buffer clkbuf_partition_feed_$index $x $y $net]
   }
+  set half [expr {[llength $pins] / 2}]
+  set loads [list [feed_tree [lrange $pins 0 $half-1]] [feed_tree [lrange $pins $half end]]]
   set x 0
   set y 0
   foreach load $loads {
     lassign [$load getAvgXY] found load_x load_y
-    if {[[[$load getInst] getMaster] isBlock]} {
-      set load_x [expr {[[[$load getInst] getBBox] xMax] + 2 * $units}]
-    }
     set x [expr {$x + $load_x / [llength $loads]}]
     set y [expr {$y + $load_y / [llength $loads]}]
-    $load connect $net
+  }
+  foreach load $loads {
+    [span_chain $load $x $y] connect $net
   }
   return [new_buffer $feed_buffer clkbuf_partition_feed_$index $x $y $net]
 }
@@ -67,21 +104,21 @@ proc feed_tree {pins} {
 set feed_index 0
 set feed_input [feed_tree $partition_pins]
 
-# Repeaters from the clock port to the feed's root at most 80 um apart, so that the
-# clock net repair in cts.tcl finds no long wire there to split after balancing
-lassign [[$feed_input getInst] getLocation] root_x root_y
+# From the clock port to the feed's root, and to each buffer of the top's tree on the
+# port's net, with repeaters on the way
 set port [[$block findBTerm clk_core] getBBox]
 set port_x [$port xMin]
 set port_y [expr {[$port yMin] + 2 * $units}]
-set steps [expr {int(ceil((abs($root_x - $port_x) + abs($root_y - $port_y)) / (80.0 * $units)))}]
-for {set step 1} {$step < $steps} {incr step} {
-  set net [new_net clk_partition_feed_[incr feed_index]]
-  $feed_input connect $net
-  set fraction [expr {double($steps - $step) / $steps}]
-  set feed_input [new_buffer $feed_buffer clkbuf_partition_feed_$feed_index \
-    [expr {$port_x + $fraction * ($root_x - $port_x)}] \
-    [expr {$port_y + $fraction * ($root_y - $port_y)}] $net]
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$iterm isInputSignal] && ![$master isBlock] && [string match BUF* [$master getName]]} {
+    set head [span_chain $iterm $port_x $port_y]
+    if {$head ne $iterm} {
+      $head connect $clock_net
+    }
+  }
 }
+set feed_input [span_chain $feed_input $port_x $port_y]
 $feed_input connect $clock_net
 
 # Latest rising clock arrival at a pin in each corner, in ps
