@@ -8,13 +8,13 @@ partition,core_area_um2,15251.8
 partition,die_area_um2,15855.6
 partition,excepted_endpoints,0
 partition,exceptions,1
-partition,hold_slack_ns,0.004652
+partition,hold_slack_ns,0.005587
 partition,period_ns,0.943
-partition,power_mw,52.2522
-partition,setup_slack_ns,0.009113
+partition,power_mw,52.2477
+partition,setup_slack_ns,0.015363
 partition,synth_cells,33237
 partition,timed_endpoints,36744
-partition,wire_length_um,277130
+partition,wire_length_um,277138
 tile,bench_desc_per_cycle,4
 tile,bench_latency_max,10
 tile,bench_latency_min,10
