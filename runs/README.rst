@@ -40,6 +40,12 @@ b8f6d75  tile       8           routed, sign-off       +14.83     0          +0.
 1d6c76e  tile       8           clock tree, repaired   +1.39      0          +7.42      n/a       n/a
 1d6c76e  tile       8           global route           +0.29      0          +2.05      0         n/a
 4e191c4  tile       8           routed, sign-off       +4.06      0          -17.77     0         0     21,776     3,672
+6984e33  partition  8           clock tree, repaired   +2.57      0          +4.41      n/a       n/a
+6984e33  partition  8           global route           -24.70     -24.70     +7.37      0         n/a
+6984e33  partition  8           routed, sign-off       +15.36     0          +5.59      0         0     36,868     5,934
+dbc3c73  tile       8           clock tree, repaired   +2.49      0          +7.42      n/a       n/a
+dbc3c73  tile       8           global route           -1.07      n.a.       +8.09      0         n/a
+dbc3c73  tile       8           routed, sign-off       +6.20      0          +3.01      0         0     17,875     3,369
 =======  =========  ==========  =====================  =========  =========  =========  ========  ====  =========  ======================
 
 The 88859ce lines are the first pass through the clock tree and routing
@@ -81,6 +87,12 @@ databases then went through the threshold-voltage ECO of commit 4e191c4, the til
 the fourth pass's partition views. Their routed lines are from the whole sign-off runs,
 with hold at its worst corner (the tile's at TT). The tile's hold ECO stage did not
 finish, so its final database comes from the swaps' database.
+
+The 6984e33 and dbc3c73 lines are the fifth pass of both levels (runs/routing.rst),
+built from an empty build folder with 12 threads a stage: `make partition-route
+partition-abstract` at commit 6984e33 and `make tile-route` at commit dbc3c73 on the
+fifth pass's partition views. Their routed lines are from the whole sign-off runs, with
+hold at its worst corner (FF at both levels).
 
 Records:
 

@@ -193,3 +193,13 @@ wire crosses a supply strap of u_part2``, and with the power table missing it en
 
 A truncated database makes OpenROAD abort in read_db (exit 134) before the script can
 print a verdict, so that case fails without a FAIL line.
+
+Own scripts on the fifth pass
+-----------------------------
+
+On the fifth pass of both levels every own check was run on the routed databases; the
+results stand in runs/routing.rst (partition and tile, fifth pass). In short: flat
+timing PASS (slow setup +6.2 ps and hold +5.4 ps, fast +191.7 ps and +1.5 ps), scan
+shift PASS on both levels, scan port proof PASS, implementation targets PASS, the
+tile's own IR check PASS (1.115% on VDD and 1.065% on VSS at the top's cells), and the
+rules report FAIL on the clock trunk layers only, at both levels.
