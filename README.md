@@ -96,11 +96,16 @@ Open, in the order we expect to close them:
   (flow/trunk_guides.tcl). What is left are pieces of up to 5.94 um within 3 um of the
   buffers' pins, where the stacks from M1 up to the trunk layers jog on the layers
   between (runs/routing.rst, tile, fifth pass).
-- `make signoff` from a clean checkout: its time is recorded in signoff/pending and
-  runs/routing.rst once a run has ended. On this machine the partition's stages take
-  about 50 minutes and the tile's about 50 on 12 threads, and the whole sign-off runs
-  about 20 minutes (partition, `-j 3`) and 27 minutes (tile, `-j 6`). `make views`
-  has not been run on these databases.
+- `make signoff` from a clean checkout ran on commit dbc3c73 in 8,186 s (2 h 16 min,
+  sharing the machine with other runs): both levels to GDS and views, SIGNOFF PASS at
+  the partition, and the tile's run failing only on pending rows and recorded figures
+  that that commit still held from the fourth pass (both updated since), with ir open;
+  the own checks passed but for the clock trunks (runs/routing.rst). It has not been
+  run on a later commit.
+- The tile's build does not repeat exactly: from the clock-tree stage on (where
+  optimize_mirroring mirrored 5,258 cells in one build and 5,257 in another, from the
+  same inputs) the clean build's tile read hold +3.16 ps and setup +4.48 ps against
+  +3.01 ps and +6.20 ps. The cause has not been found.
 
 Running it
 ----------
