@@ -105,7 +105,9 @@ Open, in the order we expect to close them:
 - The tile's build does not repeat exactly: from the clock-tree stage on (where
   optimize_mirroring mirrored 5,258 cells in one build and 5,257 in another, from the
   same inputs) the clean build's tile read hold +3.16 ps and setup +4.48 ps against
-  +3.01 ps and +6.20 ps. The cause has not been found.
+  +3.01 ps and +6.20 ps. Two runs of the tile's clock-tree stage from one placed
+  database mirrored 5,257 and 5,258 cells with logs otherwise the same, so the tool's
+  optimize_mirroring does not repeat there; the flow still calls it.
 
 Running it
 ----------
