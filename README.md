@@ -117,8 +117,8 @@ vectors match their generator, runs the four-state reset simulation, runs the
 sign-off command's lock, design, bench, coverage and mutant checks at both levels,
 takes the partition through global placement with the flow's own checks, and runs
 the sign-off command's early checks at both levels. It ends with a line
-`N passed, N failed`. On a clean clone of commit f3c4c88, with an empty HOME, it
-passed in 689 s (11.5 minutes, 5 steps) on a 15-core machine, most of it in the early
+`N passed, N failed`. On a clean clone of commit e64ea19, with an empty HOME, it
+passed in 624 s (10.4 minutes, 5 steps) on a 15-core machine, most of it in the early
 check of the tile, which needs the partition's placed abstract and the tile's
 synthesis; the later commits change only the documents. The early
 check takes that abstract from the placed partition (ABSTRACT_SOURCE=placed), so CI
