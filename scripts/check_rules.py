@@ -53,6 +53,13 @@ def is_clock_gate(inst):
     return inst.getMaster().getName().startswith("ICG")
 
 
+def is_clock_leaf(inst):
+    # A register's or a macro's clock pin ends the tree: flops, latches (the scan lockups
+    # among them), SRAMs and, at the tile, the hardened partitions
+    master = inst.getMaster()
+    return master.isBlock() or master.getName().startswith(("DFF", "SDF", "DHL", "DLL", "ASYNC_DFF"))
+
+
 def wire_shapes(wire):
     # (layer, shape) for every segment and via of a routed net
     paths = odb.dbWirePathItr()
@@ -66,9 +73,11 @@ def wire_shapes(wire):
 
 # Clock trunks
 # The clock network runs from the clock ports through buffers, inverters and clock gates.
-# A trunk net is driven by a port or a buffer and feeds only buffers. Its wires belong on
-# the level's two trunk layers. It must still come down to its buffers' M1 pins, so wire
-# on other layers is allowed within a short reach of the net's own pins.
+# The tree above its last buffer level is trunk: every clock net none of whose loads is a
+# register's or a macro's clock pin, whether it feeds buffers, inverters or clock gates.
+# Its wires belong on the level's two trunk layers. It must still come down to its
+# buffers' and gates' M1 pins, so wire on other layers is allowed within a short reach of
+# the net's own pins.
 trunk_layers = {"partition": ("M5", "M6"), "tile": ("M6", "M7")}[level]
 pin_reach = int(1.0 * dbu)
 clock_ports = [block.findBTerm(name) for name in ("clk_core", "clk_ring")]
@@ -81,9 +90,8 @@ while queue:
     if net.getId() in seen:
         continue
     seen.add(net.getId())
-    drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
     loads = [iterm.getInst() for iterm in net.getITerms() if iterm.isInputSignal()]
-    if loads and all(is_buffer(inst) for inst in loads) and all(is_buffer(inst) for inst in drivers):
+    if loads and not any(is_clock_leaf(inst) for inst in loads):
         trunks.append(net)
     for inst in loads:
         if is_buffer(inst) or is_clock_gate(inst):
@@ -121,13 +129,20 @@ else:
                 continue
             length += max(shape.getDX(), shape.getDY())
         if length:
-            offenders.append((length, net.getName()))
+            loads = sorted({iterm.getMTerm().getMaster().getName() for iterm in net.getITerms()
+                            if iterm.isInputSignal()})
+            offenders.append((length, net.getName(), loads))
             off_length += length
     detail = (f"{len(trunks)} trunk nets for {' and '.join(trunk_layers)}, nets with wire on other layers: "
               f"{len(offenders)} ({um(off_length):.2f} um)")
     if offenders:
         worst = max(offenders)
         detail += f", worst {worst[1]} ({um(worst[0]):.2f} um)"
+        gated = [name for length, name, loads in sorted(offenders, reverse=True) if any(load.startswith("ICG") for load in loads)]
+        if gated:
+            detail += f", {len(gated)} of them feeding clock gates such as {gated[0]}"
+        for length, name, loads in sorted(offenders, reverse=True):
+            print(f"  trunk off its layers: {name} {um(length):.2f} um, loads {' '.join(loads)}")
     if unrouted:
         detail += f", {len(unrouted)} unrouted such as {unrouted[0]}"
     results.append(("clock trunks", len(offenders) + len(unrouted), detail))
