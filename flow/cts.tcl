@@ -168,7 +168,6 @@ if {[catch {repair_timing -hold -hold_margin 8 {*}$hold_options -max_buffer_perc
   puts "Hold repair stopped: $message"
 }
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 

@@ -7,11 +7,11 @@ source flow/rules.tcl
 detailed_placement
 
 # Legalization moves a few drivers past their slew limit; those are mended and the new
-# buffers legalized
+# buffers legalized. optimize_mirroring is left out: the installed detailed placer's
+# mirroring does not repeat from one run to the next on the same database.
 estimate_parasitics -placement
 repair_design
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 check_power_grid -net VDD

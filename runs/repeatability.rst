@@ -1,0 +1,43 @@
+Repeatability of the build
+==========================
+
+A stage run twice from one database at the pinned thread count (THREADS = 12) must give
+the same database. On the fifth pass it did not: two runs of the tile's clock-tree stage
+from one placed database mirrored 5,257 and 5,258 cells in optimize_mirroring, with the
+logs otherwise the same, and the builds drifted apart from there (tile hold +3.01 ps in
+one build, +3.16 ps in a clean one). The installed detailed placer's mirroring step does
+not repeat; the OpenROAD project merged a change titled "dpl: make optimize_mirroring
+deterministic" (pull request 10573) after the version installed here was built.
+
+Both calls of optimize_mirroring are taken out of the flow, at the end of detailed
+placement and after the tree's repair (commit following 0a15404). Each stage was then run
+twice from the fifth pass's databases, and the DEF written from each result compared.
+
+==========  ============================  ===============================  ==========
+Level       Stage (input)                 SHA-256 of the DEF, both runs    Same
+==========  ============================  ===============================  ==========
+partition   placed (repair.odb)           dd30e262fd1d25fb...6fadeb31      yes
+partition   cts (placed.odb of run one)   1c6c6245a280d835...6fadeb31      yes
+tile        placed (repair.odb)           021015dc8b493111...dde446        yes
+tile        cts (placed.odb of run one)   9d0c992fbe34ac14...1971bdc5      yes
+==========  ============================  ===============================  ==========
+
+What the step gave and what leaving it out costs, from the same runs and a global route
+of each level from the new clock-tree database (12 threads):
+
+====================================  ======================  ======================
+Figure                                with optimize_mirroring without it
+====================================  ======================  ======================
+partition HPWL after detailed         202,806 um (1.2% less   205,347 um
+placement                             after 8,983 mirrored)
+partition slack after the tree        +2.57 / +4.41 ps        -22.68 / +6.97 ps
+(setup / hold, placement estimate)
+partition slack at global route end   -24.70 / +7.37 ps       -1.91 / +8.04 ps
+tile HPWL after detailed placement    216,056 um (1.0% less   218,232 um
+                                      after 4,930 mirrored)
+tile slack after the tree             +2.49 / +7.42 ps        +0.64 / +8.07 ps
+tile slack at global route end        -1.07 / +8.09 ps        +1.12 / +8.01 ps
+====================================  ======================  ======================
+
+The wire length grows by about 1%, and the slack at global route, where the flow judges
+a layout, is no worse at either level.
