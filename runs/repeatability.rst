@@ -13,14 +13,14 @@ Both calls of optimize_mirroring are taken out of the flow, at the end of detail
 placement and after the tree's repair (commit following 0a15404). Each stage was then run
 twice from the fifth pass's databases, and the DEF written from each result compared.
 
-==========  ============================  ===============================  ==========
-Level       Stage (input)                 SHA-256 of the DEF, both runs    Same
-==========  ============================  ===============================  ==========
-partition   placed (repair.odb)           dd30e262fd1d25fb...6fadeb31      yes
-partition   cts (placed.odb of run one)   1c6c6245a280d835...6fadeb31      yes
-tile        placed (repair.odb)           021015dc8b493111...dde446        yes
-tile        cts (placed.odb of run one)   9d0c992fbe34ac14...1971bdc5      yes
-==========  ============================  ===============================  ==========
+=========  ===========================  ================================================================
+Level      Stage (input)                SHA-256 of the DEF, the same in both runs
+=========  ===========================  ================================================================
+partition  placed (repair.odb)          dd30e262fd1d25fb2df4ac4a05346a3c605c313fbed138fae3bccc6dea91f016
+partition  cts (placed.odb of run one)  1c6c6245a280d835ddd8f0a3e0efdd1224b9825d9f8b92dc8e502def6fadeb31
+tile       placed (repair.odb)          021015dc8b49311189758a15e07e212426f1afab3bddaafeb5ac038305dde446
+tile       cts (placed.odb of run one)  9d0c992fbe34ac14a2df2a3460670e017eff142f86cfa8c3fbf21aab1971bdc5
+=========  ===========================  ================================================================
 
 What the step gave and what leaving it out costs, from the same runs and a global route
 of each level from the new clock-tree database (12 threads):
