@@ -203,3 +203,35 @@ timing PASS (slow setup +6.2 ps and hold +5.4 ps, fast +191.7 ps and +1.5 ps), s
 shift PASS on both levels, scan port proof PASS, implementation targets PASS, the
 tile's own IR check PASS (1.115% on VDD and 1.065% on VSS at the top's cells), and the
 rules report FAIL on the clock trunk layers only, at both levels.
+
+Clock trunks counted above the last buffer level
+------------------------------------------------
+
+The rules report took a net as a trunk only when its drivers and loads were all buffers
+or inverters, so a clock net that fed clock gates, whose outputs are buffered further
+down, was never checked. From commit 0a15404 every clock net none of whose loads is a
+register's or a macro's clock pin counts as a trunk (flops, latches, SRAMs and, at the
+tile, the partitions end the tree), and the report lists each offending net with its
+loads. The pin reach stays at 1 um. On the fifth pass's routed databases:
+
+==========  ===============================  ===============================
+Level       Trunk definition until 0a15404   From 0a15404
+==========  ===============================  ===============================
+partition   185 nets, 50 off M5/M6           323 nets, 57 off M5/M6
+            (37.78 um), worst 5.27 um        (111.18 um), worst 31.54 um
+                                             (delaynet_17_clk_core)
+tile        136 nets, 30 off M6/M7           164 nets, 32 off M6/M7
+            (34.62 um), worst 5.94 um        (61.97 um), worst 24.19 um
+                                             (clknet_leaf_0_clk_core)
+==========  ===============================  ===============================
+
+The fifth pass's partition is a bad input of the kind that the old definition missed:
+seven of its clock nets that feed clock gates have wire off M5 and M6, two of them
+feeding only gates (delaynet_9_clk_core, 2.09 um, and clknet_leaf_3_clk_core, 0.12 um).
+The old script passed over all seven; the new one fails on them::
+
+    trunk off its layers: delaynet_17_clk_core 31.54 um, loads BUFx12f_ASAP7_75t_L ICGx1_ASAP7_75t_L
+    trunk off its layers: delaynet_9_clk_core 2.09 um, loads ICGx1_ASAP7_75t_L
+    clock trunks: FAIL, 323 trunk nets for M5 and M6, nets with wire on other layers: 57
+    (111.18 um), worst delaynet_17_clk_core (31.54 um), 7 of them feeding clock gates such
+    as delaynet_17_clk_core
