@@ -235,3 +235,45 @@ The old script passed over all seven; the new one fails on them::
     clock trunks: FAIL, 323 trunk nets for M5 and M6, nets with wire on other layers: 57
     (111.18 um), worst delaynet_17_clk_core (31.54 um), 7 of them feeding clock gates such
     as delaynet_17_clk_core
+
+The tile's drop check with the partitions' current at their straps' middles
+---------------------------------------------------------------------------
+
+scripts/tile_ir.tcl takes TILE_IR_PARTITION_CURRENT: ``crossings`` (the default, which
+make signoff runs) spreads each partition's current over its straps' crossings with the
+top's M7, and ``centres`` draws it at the middle of each M6 supply pin shape, as the
+sign-off solver does. On the fifth pass's routed tile:
+
+==============  ================  ================  =====================  =====================
+Mode            VDD, top cells    VSS, top cells    VDD at partitions      VSS at partitions
+==============  ================  ================  =====================  =====================
+crossings       1.115%            1.065%            0.381% (u_part3)       1.034% (u_part3)
+centres         1.081%            1.022%            2.415% (u_part3)       3.485% (u_part0)
+==============  ================  ================  =====================  =====================
+
+The ``centres`` mode reproduces sign-off's 2.41% and 3.48%, and its terminal voltages
+agree with sign-off's to within 6 uV. Sign-off's own tables show the entry point. In
+build/signoff/tile/ir/VSS.voltage.csv the row ``u_part0,VSS,M1,108.8640,302.3730,0.024391``
+(24.39 mV) sits at x = 108.864 um, the straps' middle, and VSS.current.csv carries 3.17 and
+3.51 mA along u_part0's north VSS strap away from (108.864, 337.473) um
+(``M6,106.1920,337.4730,M6,108.8640,337.4730,3.173e-03`` and
+``M6,108.8640,337.4730,M6,111.5680,337.4730,3.511e-03``), with no via at that node. On VDD
+the straps' middles lie under a VDD M7 bundle, whose vias take the current up at once.
+
+VSS reads worse than VDD for two reasons. At the terminals, each VSS strap's current runs
+2.7 um along 0.288 um of M6 to the nearest VSS bundle, which lies half the 5.376 um
+bundle pitch from the middle. At the crossings, the VSS bump rows lie at y = 40 and 320 um
+(40 um from the south edge and 27.8 um from the north) against 20 and 340 um for VDD, and
+the VSS columns start at x = 40 um. The north edge is not short of VSS: u_part0's worst
+VSS crossing reads 0.664%, at its west end. The short places are the south edge and the
+west ends of the partitions, where the worst point (9.4, 8.1) um lies 44 um from the
+nearest VSS bump against 16 um from a VDD bump. The south band has no free M9 room, and
+a VSS M9 strap added at x = 7.5 um in a scratch copy took the VSS crossings only from
+1.034% to 0.943%, so the grid is left as built.
+
+End to end, the worst crossing plus the partition's own signed-off drop gives 0.381 +
+0.996 = 1.38% on VDD and 1.034 + 0.875 = 1.91% on VSS, within the 2.5% of the
+specification. Adding the worst points is conservative, since they do not lie at one place.
+
+With TILE_IR_PARTITION_CURRENT=centre (a misspelt mode) the check fails with
+``TILE IR FAIL: TILE_IR_PARTITION_CURRENT is centre, not crossings or centres``.

@@ -17,11 +17,15 @@ set config_file [input TILE_IR_CONFIG signoff/tile.toml]
 set power_file [input TILE_IR_POWER build/signoff/tile/power/instances.tsv]
 set partition_report [input TILE_IR_PARTITION build/signoff/partition/report.json]
 set out_dir [input TILE_IR_DIR build/tile/ir]
+set current_entry [input TILE_IR_PARTITION_CURRENT crossings]
 set volts 0.7
 set_thread_count 4
 
 if {[catch {
 
+if {$current_entry ni {crossings centres}} {
+  verdict "TILE_IR_PARTITION_CURRENT is $current_entry, not crossings or centres"
+}
 foreach file [list $odb_file $config_file $power_file $partition_report] {
   if {![file readable $file]} {
     verdict "$file is missing"
@@ -117,7 +121,9 @@ puts [format "Top: %d instances, %.3f mW including the macros' stated power" $ro
 
 # Each partition's supply straps cross the top's M7 bundles of the same net. Its current is
 # drawn through one small sink on every crossing, because the solver would otherwise take the
-# whole partition's current in at one node on each strap.
+# whole partition's current in at one node on each strap. TILE_IR_PARTITION_CURRENT=centres
+# puts one sink at each strap's middle instead, as the solver itself does, to reproduce
+# sign-off's figure at the partitions' terminals.
 set sink_lib [odb::dbLib_create [ord::get_db] jcp_ir_sinks $tech [$block getHierarchyDelimiter]]
 set m6 [$tech findLayer M6]
 set m7 [$tech findLayer M7]
@@ -166,6 +172,12 @@ foreach inst $partitions {
         set right [expr {max($sx * [$box xMin], $sx * [$box xMax]) + $dx}]
         set low [expr {min($sy * [$box yMin], $sy * [$box yMax]) + $dy}]
         set high [expr {max($sy * [$box yMin], $sy * [$box yMax]) + $dy}]
+        if {$current_entry eq "centres"} {
+          set middle [expr {($left + $right) / 2}]
+          set half [expr {($high - $low) / 2}]
+          lappend crossings [list [expr {$middle - $half}] $low [expr {$middle + $half}] $high]
+          continue
+        }
         foreach wire $wires($name) {
           lassign $wire x0 y0 x1 y1
           if {$x0 >= $left && $x1 <= $right && $y0 <= $low && $y1 >= $high} {
@@ -173,6 +185,9 @@ foreach inst $partitions {
           }
         }
       }
+    }
+    if {[llength $crossings] == 0 && $current_entry eq "centres"} {
+      verdict "$part has no M6 $name pin shape"
     }
     if {[llength $crossings] == 0} {
       verdict "no M7 $name wire crosses a supply strap of $part"
@@ -208,9 +223,9 @@ foreach inst $partitions {
     }
   }
   psm::set_inst_power $inst $scene 0.0
-  puts [format "%s: %.3f mW (%.3g W in %s, %.3f mW from the partition's own run), over %d VDD and %d VSS crossings, %.3f uA each on VDD" \
+  puts [format "%s: %.3f mW (%.3g W in %s, %.3f mW from the partition's own run), over %d VDD and %d VSS %s, %.3f uA each on VDD" \
     $part [expr {$part_watts($part) * 1e3}] $partition_row($part) [file tail $power_file] $partition_mw \
-    $count($part,VDD) $count($part,VSS) [expr {$part_watts($part) / $count($part,VDD) / $volts * 1e6}]]
+    $count($part,VDD) $count($part,VSS) $current_entry [expr {$part_watts($part) / $count($part,VDD) / $volts * 1e6}]]
 }
 
 # Bump sources: each point becomes a square of its strap's width on the net's only pin, and
@@ -314,7 +329,8 @@ foreach name {VDD VSS} {
   if {$seen != $sinks_on($name)} {
     verdict "$out_dir/$name.voltage.csv gives $seen of the $sinks_on($name) crossings of $name"
   }
-  foreach {kind result} [list top $worst_inst($name) crossing $worst_crossing($name)] {
+  set entry [dict get {crossings crossing centres centre} $current_entry]
+  foreach {kind result} [list top $worst_inst($name) $entry $worst_crossing($name)] {
     lassign $result drop where x y
     set percent [expr {100.0 * $drop / $volts}]
     puts [format "%s %-8s %6.3f %% %6.2f mV at %s (%s, %s)" $name $kind $percent [expr {$drop * 1e3}] $where $x $y]
