@@ -216,22 +216,13 @@ $(foreach level,partition tile,$(foreach stage,$(STAGES),\
 partition-eco-repair: $(BUILD)/partition/eco_repair.stamp
 tile-eco-repair: $(BUILD)/tile/eco_repair.stamp
 .PHONY: partition-place tile-place partition-route tile-route partition-abstract partition-check tile-check \
-  ci-flow views clean
+  ci-flow clean
 partition-place: partition-placed
 tile-place: tile-placed
 partition-route: partition-gds
 tile-route: tile-gds
 partition-abstract: $(BUILD)/partition/abstract.stamp
 
-# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
-VIEWS := $(BUILD)/views
-views: $(BUILD)/partition/gds.stamp $(BUILD)/partition/abstract.stamp $(BUILD)/tile/gds.stamp
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/partition $(VIEWS)/tile
-	cp $(BUILD)/partition/final.gds $(BUILD)/partition/final.v $(BUILD)/partition/final.spef \
-	  $(ABSTRACT)/jcp_partition.lef $(ABSTRACT)/jcp_partition_*.lib constraints/partition.sdc $(VIEWS)/partition/
-	cp $(BUILD)/tile/final.gds $(BUILD)/tile/final.v $(BUILD)/tile/final.spef constraints/tile.sdc $(VIEWS)/tile/
-	LEF_DB=$(BUILD)/tile/final.odb LEF_OUT=$(VIEWS)/tile/jcp_tile.lef $(OPENROAD) flow/lef.tcl > $(BUILD)/tile/lef.log
-	ls -l $(VIEWS)/partition $(VIEWS)/tile
 partition-check: $(BUILD)/partition/checks.stamp
 tile-check: $(BUILD)/tile/checks.stamp
 
@@ -244,6 +235,7 @@ ci-flow:
 # The whole CI run, step by step
 include ci.mk
 include signoff.mk
+include handoff.mk
 
 clean:
 	rm -rf $(BUILD)/partition $(BUILD)/tile $(BUILD)/kit $(BUILD)/kit.stamp

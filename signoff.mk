@@ -3,7 +3,7 @@
 .PHONY: signoff signoff-partition signoff-tile own-rules own-implementation own-flat own-scan-partition \
   own-scan-tile own-ir-tile own-scan-ports
 
-SIGNOFF_STEPS := views signoff-partition signoff-tile own-rules own-implementation own-flat \
+SIGNOFF_STEPS := handoff signoff-partition signoff-tile own-sdc own-rules own-implementation own-flat \
   own-scan-partition own-scan-tile own-scan-ports own-ir-tile ci-fourstate
 
 signoff:
@@ -11,11 +11,12 @@ signoff:
 	bash scripts/ci_steps.sh $(SIGNOFF_STEPS); status=$$?; \
 	echo "make signoff took $$(( $$(date +%s) - begin )) s"; exit $$status
 
-# Whole runs; the tile's levels check reads the partition's report in build/signoff
+# Whole runs, recorded in runs/signoff.csv; the tile's levels check reads the partition's
+# report in build/signoff
 signoff-partition:
-	signoff run signoff/partition.toml
+	signoff run signoff/partition.toml --record
 signoff-tile:
-	signoff run signoff/tile.toml
+	signoff run signoff/tile.toml --record
 
 own-rules:
 	status=0; \
@@ -39,3 +40,8 @@ own-scan-ports:
 # reads the power tables of both sign-off runs
 own-ir-tile:
 	openroad -exit -no_init -no_splash -threads 4 scripts/tile_ir.tcl
+
+# Each plain hand-off SDC against sign-off's slow-corner setup and fast-corner hold slack
+.PHONY: own-sdc
+own-sdc:
+	$(PYTHON_EXE) scripts/handoff_check_sdc.py $(HANDOFF) $(BUILD) $(SIGNOFF_REPORTS) --jobs $(HANDOFF_JOBS)

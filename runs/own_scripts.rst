@@ -277,3 +277,38 @@ specification. Adding the worst points is conservative, since they do not lie at
 
 With TILE_IR_PARTITION_CURRENT=centre (a misspelt mode) the check fails with
 ``TILE IR FAIL: TILE_IR_PARTITION_CURRENT is centre, not crossings or centres``.
+
+Plain hand-off SDC against sign-off's slack
+-------------------------------------------
+
+`make handoff` writes one plain SDC for each level, mode and corner from a timing
+session set up as sign-off sets up the mode (scripts/handoff_sdc.tcl), and `make
+own-sdc` times each in an OpenROAD session of its own with one corner and the hand-off
+SPEF loaded (scripts/handoff_check_sdc.py). Run on the fifth pass's databases and
+sign-off reports, before the rebuild:
+
+=========  =====  ===============  ===============  ============  ======
+Level      Mode   Corner, check    Plain SDC (ps)   Sign-off      Result
+=========  =====  ===============  ===============  ============  ======
+partition  func   SS setup         15.363           15.363        PASS
+partition  func   FF hold          5.587            5.587         PASS
+partition  shift  SS setup         4548.905         4548.905      PASS
+partition  shift  FF hold          5.587            5.587         PASS
+tile       func   SS setup         6.204            6.204         PASS
+tile       func   FF hold          3.012            3.012         PASS
+tile       shift  SS setup         278.650          278.650       PASS
+tile       shift  FF hold          3.012            3.012         PASS
+=========  =====  ===============  ===============  ============  ======
+
+With the partition's functional slow-corner SDC edited to a 900 ps period it failed with
+``FAIL partition func SS setup: -27.637 ps from the plain SDC, 15.363 ps in sign-off,
+difference -43.000 ps``, and it failed with ``FAIL ... cannot run (...)`` on a missing
+SPEF, a missing report.json, a report without the figure and an SDC with an invalid
+command.
+
+Shift mode needs one change to the kit's flop libraries. Their clock gates' CLK to GCLK
+arcs carry the condition ``(ENA) + (!ENA * SE)``, which OpenSTA disables once SE is held
+at 1, so every gated clock would stop at its gate. Sign-off times without that
+condition. scripts/handoff_liberty.sh writes run-time copies without it into
+build/handoff/kit, which the SDC writer and the check read; with the stock libraries
+the shift-mode slack differed from sign-off's by up to 4.4 ps.

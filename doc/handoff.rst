@@ -1,0 +1,532 @@
+Jerboa-CP hand-off notes
+========================
+
+The Jerboa-CP tile (``jcp_tile``) is handed over as a hard macro together with its
+hardened partition (``jcp_partition``), which the tile places four times in a column
+under a top strip on its east side. What is seen at the ports and registers is given
+in the interface document (Jerboa-CP interface), and the tile's place in the switch in
+the integration notes (Jerboa-CP integration notes). These notes give the physical and
+timing data that the chip needs.
+
+The partition is signed off. The tile is routed to GDS on the partition's views and
+passes every sign-off check but static IR drop, so it is not signed off (see Open
+items).
+
+Runs
+----
+
+Every measured figure below names the run that made it, by the names in this table.
+A rebuild replaces this table and the figures that name its runs. Targets and budgets
+name the document section that sets them instead.
+
+==================  ========================================================  ================================
+Run                 Made by                                                   Record
+==================  ========================================================  ================================
+partition build     fifth pass, ``make partition-route partition-abstract``   Routing of both levels
+                    at commit 6984e33 from an empty build folder, 12 threads  (Partition, fifth pass)
+tile build          fifth pass, ``make tile-route`` at commit dbc3c73 on the  Routing of both levels
+                    partition build's views, 12 threads                       (Tile, fifth pass)
+partition sign-off  whole sign-off run with ``--record`` on the partition     Routing of both levels
+                    build, ``SIGNOFF PASS partition``                         (Partition, fifth pass)
+tile sign-off       second whole sign-off run with ``--record`` on the tile   Routing of both levels
+                    build, ``SIGNOFF OPEN tile``, open only on ir             (Tile, fifth pass)
+own checks          the project's own checks on the partition and tile        Routing of both levels
+                    builds                                                    (both fifth pass sections)
+clean build         ``make signoff`` on a clean checkout of commit dbc3c73    Routing of both levels
+                                                                              (make signoff from a clean
+                                                                              checkout)
+==================  ========================================================  ================================
+
+Timing on paths through the SRAMs rests on the kit's typical-only SRAM views, with 10%
+derates each way, and power and drop rest on the stated macro power, so those figures
+are estimates. The tile is timed on the partition's Liberty views. Flat timing across
+the hierarchy covers the paths inside the partitions.
+
+Outlines and layers
+-------------------
+
+Both levels have a core 1.080 um inside the die on every side (partition build, tile
+build).
+
+=========  =========================  ====================================  ===============
+Level      Die (um)                   Contents                              Run
+=========  =========================  ====================================  ===============
+partition  203.904 x 77.760           36,868 cells, four                    partition build
+           (15,856 um2)               ``fakeregfile_128x64`` and one
+                                      ``fakeram7_64x256``
+tile       247.104 x 347.760          four partitions, 17,875 cells of the  tile build
+           (85,933 um2, 1.407:1)      top and two ``fakeram_256x64``,
+                                      165,347 cells in all (own checks)
+=========  =========================  ====================================  ===============
+
+The die outlines are the ceilings locked at RTL freeze (Jerboa-CP specification,
+Floorplan). In the tile every block stands in R0:
+
+===============================  ======================  ======================  ==========
+Instance                         Lower left (um)         Upper right (um)        Run
+===============================  ======================  ======================  ==========
+``u_part0`` (north)              6.912, 265.680          210.816, 343.440        tile build
+``u_part1``                      6.912, 179.280          210.816, 257.040        tile build
+``u_part2``                      6.912, 92.880           210.816, 170.640        tile build
+``u_part3`` (south)              6.912, 6.480            210.816, 84.240         tile build
+``u_builder.u_table_low``        220.752, 47.520         237.472, 89.520         tile build
+``u_builder.u_table_high``       220.752, 2.160          237.472, 44.160         tile build
+===============================  ======================  ======================  ==========
+
+The partitions are 8.64 um apart, and the strip east of them is 36.288 um wide.
+
+=========  ==============  ==================================  ================  ============
+Level      Signal routing  Supply                              Pins              Clock trunks
+=========  ==============  ==================================  ================  ============
+partition  M2 to M6        rails M1, M2; straps M5, M6         signals M4;       M5, M6
+                                                               supply M6
+tile       M2 to M7        rails M1, M2; straps M5, M6;        signals M4, M5;   M6, M7
+                           bundles M7; straps M8, M9           supply M9
+=========  ==============  ==================================  ================  ============
+
+Signal wire by layer, in um, from the sign-off runs (partition sign-off, tile
+sign-off):
+
+=====  =========  =======
+Layer  Partition  Tile
+=====  =========  =======
+M2     45,027     30,356
+M3     80,304     97,405
+M4     78,674     50,709
+M5     24,350     61,054
+M6     48,783     14,551
+M7     0          20,644
+All    277,138    274,720
+=====  =========  =======
+
+Pins
+----
+
+Signal pins are 0.024 um wide and reach 0.24 um in from the die edge, on M4 at the
+west and east edges and on M5 at the south edge. Positions are pin centres in the
+level's own coordinates. The highest bit of each bus, or of each partition's slice of
+a tile bus, is the northmost on the west and east edges and the westmost on the south
+edge. The north edge has no pins.
+
+Tile pins (tile build). Each west and east port of partition p stands level with that
+partition's own pin, so a bit crosses the margin or the strip straight through its
+port buffer.
+
+=====  ====================================  =================  =====================
+Edge   Ports                                 Layer              Span (um)
+=====  ====================================  =================  =====================
+west   ``desc_in_data[95:0]``                M4, x = 0          y 265.788 to 286.620
+west   ``desc_in_valid[0]``                  M4                 y 286.812
+west   ``hdr_in_data[255:0]``                M4                 y 287.052 to 342.876
+west   ``hdr_in_valid[0]``,                  M4                 y 343.116, 343.308
+       ``hdr_in_first[0]``
+west   ``desc_in_data[191:96]``              M4                 y 179.388 to 200.220
+west   ``desc_in_valid[1]``                  M4                 y 200.412
+west   ``hdr_in_data[511:256]``              M4                 y 200.652 to 256.476
+west   ``hdr_in_valid[1]``,                  M4                 y 256.716, 256.908
+       ``hdr_in_first[1]``
+west   ``desc_in_data[287:192]``             M4                 y 92.988 to 113.820
+west   ``desc_in_valid[2]``                  M4                 y 114.012
+west   ``hdr_in_data[767:512]``              M4                 y 114.252 to 170.076
+west   ``hdr_in_valid[2]``,                  M4                 y 170.316, 170.508
+       ``hdr_in_first[2]``
+west   ``desc_in_data[383:288]``             M4                 y 6.588 to 27.420
+west   ``desc_in_valid[3]``                  M4                 y 27.612
+west   ``hdr_in_data[1023:768]``             M4                 y 27.852 to 83.676
+west   ``hdr_in_valid[3]``,                  M4                 y 83.916, 84.108
+       ``hdr_in_first[3]``
+east   ``desc_out_data[95:0]``               M4, x = 247.104    y 265.788 to 284.220
+east   ``desc_out_mark[7:0]``                M4                 y 284.412 to 285.756
+east   ``desc_out_valid[0]``                 M4                 y 285.948
+east   ``desc_out_data[191:96]``             M4                 y 179.388 to 197.820
+east   ``desc_out_mark[15:8]``               M4                 y 198.012 to 199.356
+east   ``desc_out_valid[1]``                 M4                 y 199.548
+east   ``desc_out_data[287:192]``            M4                 y 92.988 to 111.420
+east   ``desc_out_mark[23:16]``              M4                 y 111.612 to 112.956
+east   ``desc_out_valid[2]``                 M4                 y 113.148
+east   ``desc_out_data[383:288]``            M4                 y 6.588 to 25.020
+east   ``desc_out_mark[31:24]``              M4                 y 25.212 to 26.556
+east   ``desc_out_valid[3]``                 M4                 y 26.748
+east   ``ntf_data[255:0]``                   M4                 y 87.708 to 125.100
+east   ``ntf_ready``, ``ntf_last``,          M4                 y 125.196, 125.340,
+       ``ntf_valid``                                            125.436
+south  ``scan_in[8:0]``                      M5, y = 0          x 181.596 to 193.740
+south  ``scan_en``, ``rst_core_n``           M5                 x 195.228, 196.764
+south  ``clk_core``, ``clk_ring``            M5                 x 198.300, 199.788
+south  ``rst_ring_n``                        M5                 x 201.324
+south  ``ring_in_valid``                     M5                 x 202.860
+south  ``ring_in_data[7:0]``                 M5                 x 204.348 to 215.004
+south  ``ring_out_valid``                    M5                 x 216.540
+south  ``ring_out_data[7:0]``                M5                 x 218.028 to 228.684
+south  ``scan_out[8:0]``                     M5                 x 230.172 to 242.364
+=====  ====================================  =================  =====================
+
+Partition pins (partition build). The west edge carries the header beats in the north
+for the header store and the descriptor in the south for the pipe. On the east edge the
+clock pin is at the middle, where the tile's trunk taps it, with the notification
+handshake north of it and the register bus, reset, scan and descriptor outputs south
+of it.
+
+=====  ====================================  =================  =====================
+Edge   Ports                                 Layer              Span (um)
+=====  ====================================  =================  =====================
+west   ``desc_in_data[95:0]``                M4, x = 0          y 0.108 to 20.940
+west   ``desc_in_valid``                     M4                 y 21.132
+west   ``hdr_in_data[255:0]``                M4                 y 21.372 to 77.196
+west   ``hdr_in_valid``, ``hdr_in_first``    M4                 y 77.436, 77.628
+east   ``cn_req``                            M4, x = 203.904    y 77.676
+east   ``cn_source[8:0]``                    M4                 y 76.380 to 77.532
+east   ``cn_grant``, ``cn_drop``             M4                 y 76.236, 76.092
+east   ``cn_valid``, ``cn_last``             M4                 y 75.948, 75.804
+east   ``cn_data[255:0]``                    M4                 y 39.036 to 75.660
+east   ``clk_core``                          M4                 y 38.892
+east   ``cfg_valid``, ``cfg_write``          M4                 y 38.700, 38.508
+east   ``cfg_addr[9:0]``                     M4                 y 36.540 to 38.316
+east   ``cfg_wdata[31:0]``                   M4                 y 30.348 to 36.348
+east   ``cfg_rvalid``                        M4                 y 30.156
+east   ``cfg_rdata[31:0]``                   M4                 y 23.964 to 29.964
+east   ``rst_core_n``, ``scan_en``           M4                 y 23.772, 23.580
+east   ``scan_in[7:0]``                      M4                 y 21.996 to 23.388
+east   ``scan_out[7:0]``                     M4                 y 20.460 to 21.804
+east   ``desc_out_valid``                    M4                 y 20.268
+east   ``desc_out_mark[7:0]``                M4                 y 18.732 to 20.076
+east   ``desc_out_data[95:0]``               M4                 y 0.108 to 18.540
+=====  ====================================  =================  =====================
+
+Reserved M7 tracks
+------------------
+
+M7 is vertical, with 3,861 tracks across the tile at a 0.064 um pitch from x = 0.016
+um. Every fourth track, counted from the die's west edge (index 0 mod 4), is free of
+any shape, supply included, for the chip's own routing over the tile. These are the
+966 tracks at x = 0.016 + 0.256k um (k = 0 to 965, the last at 247.056 um), each kept
+clear 0.032 um wide over the whole die height (tile build). The partitions stand on
+the same grid (their west edge at x = 6.912 um) and use no M7. The tile's own M7
+supply bundles use tracks 4k+1 and 4k+3, and its signals the others. The rules report
+finds no shape on the 966 tracks (own checks). The tile's LEF blocks M7 with 965
+strips between these tracks, each 0.048 um clear of a track's centre line, so that a
+chip router sees the tracks as free (flow/lef.tcl).
+
+Power
+-----
+
+The supplies are VDD and VSS. The static drop limit of 2.5% is shared as 1.5% for the
+top and 1.0% for each partition (Jerboa-CP specification, Power).
+
+===========  =====  ======================================================  ===============
+Level        Net    Supply pins                                             Run
+===========  =====  ======================================================  ===============
+tile         VDD    24 M9 straps, 2 um wide and 345.618 um long, four to    tile build
+                    a bump column at its centre -7.5, -2.5, +2.5 and +7.5
+                    um, columns at x = 20 + 40k um (x = 12.5 to 227.5 um)
+tile         VSS    23 M9 straps as for VDD, columns at x = 40k um          tile build
+                    (x = 32.5 to 242.5 um, since a strap at 247.5 um
+                    would fall outside the die)
+partition    VDD    14 M6 straps, 0.288 um wide and 201.744 um long, at     partition build
+                    y = 1.977 + 5.4k um
+partition    VSS    14 M6 straps as for VDD, at y = 1.593 + 5.4k um         partition build
+===========  =====  ======================================================  ===============
+
+The tile feeds the partitions' M6 pins from its M7 bundles, a VDD bundle every 5.376
+um and VSS halfway between, and lifts their current to M8 straps 1.6 um wide that
+alternate between VDD and VSS every 2.857 um (Jerboa-CP specification, Power).
+
+The tile's drop analysis assumes supply bumps 10 um across, VDD at x and y = 20 + 40k
+um and VSS at x and y = 40k um. The 54 VDD and 48 VSS bumps whose footprint lies inside
+the core are the sources, each taken at ten points, five points 2 um apart on each of
+the two M9 straps under the bump, so 540 points for VDD and 480 for VSS (tile
+sign-off). The partition's own analysis takes its sources at the crossings of its M6
+straps with tile M7 bundles every 10.752 um, 266 points for VDD and 252 for VSS
+(partition sign-off). Both analyses take the power of the testbench's sustained
+workload (``+test=workload``) in ``func`` at TT.
+
+==========================  ==================================  =========  ============  ==========
+Macro                       Kind                                Each (mW)  Instances     Total (mW)
+==========================  ==================================  =========  ============  ==========
+``fakeregfile_128x64``      1R1W, sketch row                    3          16, four a    48
+                                                                           partition
+``fakeram7_64x256``         single port, header store           4          4, one a      16
+                                                                           partition
+``fakeram_256x64``          single port, hold-off table         4          2, top        8
+==========================  ==================================  =========  ============  ==========
+
+These are the specification's estimates for the analysis (Jerboa-CP specification,
+Power), 16 mW a partition, 8 mW at the top and 72 mW for the tile.
+
+=======================  ===================  ===============================  =================
+Result                   Partition            Tile                             Run
+=======================  ===================  ===============================  =================
+power, TT, workload      52.25 mW             227.28 mW, each partition        partition and
+                                              counted at 52.25 mW              tile sign-off
+static drop, VDD         0.996% (6.97 mV)     2.41% at u_part3's terminals     partition and
+                                              (open)                           tile sign-off
+static drop, VSS         0.875%               3.48% at u_part0's terminals     partition and
+                                              (open)                           tile sign-off
+tile's own drop check                         top's cells 1.115% on VDD and    own checks
+                                              1.065% on VSS; the partitions'
+                                              strap crossings 0.381% and
+                                              1.034%
+=======================  ===================  ===============================  =================
+
+The tile's own drop check spreads each partition's current over the crossings of its
+straps with the tile's M7 bundles, instead of joining it to the middle of each strap.
+
+Clocks, modes and corners
+-------------------------
+
+=============  ========  ==========  ==========================================
+Clock          func      shift       Notes
+=============  ========  ==========  ==========================================
+``clk_core``   943 ps    10 ns       every partition and the top
+``clk_ring``   8 ns      10 ns       top only, asynchronous to clk_core
+=============  ========  ==========  ==========================================
+
+The modes are functional (``func``, ``scan_en`` = 0) and scan shift (``shift``,
+``scan_en`` = 1), each set by case analysis on ``scan_en``. Both modes are signed off at
+three corners, whose supply and temperature are those of the kit's Liberty:
+
+======  ========  ===========  ==========================================
+Corner  Supply    Temperature  Use
+======  ========  ===========  ==========================================
+SS      0.63 V    100 C        setup and hold, the 943 ps target
+TT      0.70 V    25 C         setup and hold, power, drop, clock slew
+FF      0.77 V    0 C          setup and hold
+======  ========  ===========  ==========================================
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock in both modes. The
+derates are 5% each way on every cell and net, and 10% each way on the SRAM cells,
+whose views are typical only. Sign-off extracts each corner with one set of RC rules,
+so the wire capacitance is the same at all three, 46.01 pF in the partition (partition
+sign-off) and 49.33 pF at the tile (tile sign-off).
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the level's port registers, and are
+given at the slow corner. Minimum input and output delays are 0 ps everywhere. Inputs
+are driven by BUFx2_ASAP7_75t_L and the clocks by BUFx4_ASAP7_75t_L. Outputs carry
+5 fF, and ``ntf_valid``, ``ntf_last`` and ``ntf_data`` 10 fF.
+
+Tile (Jerboa-CP integration notes, Timing budgets at the boundary). The reset, scan and
+scan enable ports get half the period of their clock:
+
+============  ==============================================  ========  ===========  ===========  ======
+Interface     Ports                                           Clock     func input   func output  shift
+============  ==============================================  ========  ===========  ===========  ======
+west          ``desc_in_*``, ``hdr_in_*``                     clk_core  380 ps                    5 ns
+east          ``desc_out_*``                                  clk_core               425 ps       5 ns
+notification  ``ntf_ready`` in; ``ntf_valid``, ``ntf_last``,  clk_core  515 ps       515 ps       5 ns
+              ``ntf_data`` out
+ring          ``ring_in_*``, ``ring_out_*``                   clk_ring  4 ns         4 ns         5 ns
+core service  ``rst_core_n``, ``scan_in[7:0]`` in;            clk_core  471.5 ps     471.5 ps     5 ns
+              ``scan_out[7:0]`` out
+ring service  ``rst_ring_n``, ``scan_in[8]`` in;              clk_ring  4 ns         4 ns         5 ns
+              ``scan_out[8]`` out
+scan enable   ``scan_en``                                     both      471.5 ps                  5 ns
+                                                                        and 4 ns
+============  ==============================================  ========  ===========  ===========  ======
+
+The scan inputs have no setup check in ``func`` (see Timing exceptions), so there only
+their hold is checked, against the minimum delay of 0 ps.
+
+Partition (Jerboa-CP specification, Port budgets), where the budgets are the team's
+and not locked. Every port is on clk_core:
+
+============  ==============================================  ===========  ===========  ======
+Interface     Ports                                           func input   func output  shift
+============  ==============================================  ===========  ===========  ======
+west          ``desc_in_*``, ``hdr_in_*``                     480 ps                    5 ns
+east          ``desc_out_*``                                               525 ps       5 ns
+strip in      ``rst_core_n``, ``cn_grant``, ``cn_drop``,      471.5 ps                  5 ns
+              ``cfg_valid``, ``cfg_write``, ``cfg_addr``,
+              ``cfg_wdata``, ``scan_en``
+scan in       ``scan_in[7:0]``                                591.5 ps                  5 ns
+strip out     ``cn_req``, ``cn_source``, ``cn_valid``,                     471.5 ps     5 ns
+              ``cn_last``, ``cn_data``, ``cfg_rvalid``,
+              ``cfg_rdata``, ``scan_out[7:0]``
+============  ==============================================  ===========  ===========  ======
+
+The partition's timing views are written without a driving cell on its inputs, because
+the timing model would otherwise add that cell's delay to every arc, and the tile's
+own buffers drive them.
+
+Timing exceptions
+-----------------
+
+Every exception has a written reason beside it in the constraints. Sign-off counts the
+case analysis on ``scan_en`` as one, so it reports 1 exception in the partition and 6
+at the tile, with 489 excepted endpoints at the tile (partition sign-off, tile
+sign-off).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 54
+
+   * - Exception
+     - Level
+     - Mode
+     - Reason, and what proves or asserts it
+   * - ``set_case_analysis`` on ``scan_en``
+     - both
+     - both
+     - Each mode holds scan_en at its value, 0 in ``func`` and 1 in ``shift``.
+   * - ``set_max_delay -ignore_clock_latency 943`` from clk_ring to clk_core and from
+       clk_core to clk_ring
+     - tile
+     - both
+     - The clocks are asynchronous. Every path between them is a toggle through a
+       ``jcp_sync`` synchronizer, or request and answer registers held stable until
+       that toggle is seen. Sign-off's crossing check finds every crossing listed with
+       its scheme (tile sign-off): the request toggle and the answer toggle through
+       their synchronizers, 67 qualified request paths and 66 qualified answer paths,
+       and the core reset into the ring node through its own synchronizer. It checks
+       structure only, and the data's stability is left to the testbench runs
+       ``reset_core``, ``reset_ring`` and ``ring``.
+   * - ``set_false_path -hold`` both ways between the clocks
+     - tile
+     - both
+     - The same crossings, which have no hold check.
+   * - ``set_false_path -setup -from [get_ports scan_in*]``
+     - tile
+     - func
+     - The scan inputs are budgeted in shift only. Each one reaches only SI pins of
+       scan flops whose SE follows scan_en, which is 0 here, and the kit's scan flop
+       ignores SI at SE = 0. The project's scan port proof shows this on the routed
+       netlists of both levels: ``SCAN PORTS PASS: 9 ports, one SI endpoint each``
+       (own checks). Hold stays checked in both modes, and setup in ``shift``. The
+       eight core scan inputs are listed to sign-off as a static crossing into
+       ``u_part0`` in ``func``, with the same reason.
+
+The partition has no exception beyond the case analysis. Its scan inputs stay timed in
+``func``, at the later input delay in the partition's port budgets, because the kit's
+scan flops time SI with scan_en at 0. The implementation flow, and only the flow,
+leaves ``scan_en`` free so that shift paths get hold repair, and gives its paths ten
+core cycles for setup (``set_multicycle_path -setup 10``, ``-hold 9``). At the tile it
+also cuts each clock's copy of scan_en into the other clock's registers. None of these
+is in the sign-off modes or in the hand-off constraints (Jerboa-CP specification,
+Timing exceptions).
+
+Scan
+----
+
+Full scan with synchronous resets. Shift runs both clocks at 10 ns (100 MHz) with
+``scan_en`` = 1. Every scan flop of the kit inverts, so a chain's output is its input
+delayed by the chain's length and inverted when the length is odd. The lengths below
+are from the scan shift simulation of the routed netlists (own checks), which returned
+128 of 128 bits on every chain.
+
+======  ==========  ======================================  ======  ============
+Chain   Clock       Path                                    Flops   Output
+======  ==========  ======================================  ======  ============
+0       clk_core    ``scan_in[0]``, chain 0 of ``u_part0``  4,956   not inverted
+                    to ``u_part3``, a top segment,
+                    ``scan_out[0]``
+1 to 7  clk_core    as chain 0, for chain i                 4,961   inverted
+8       clk_ring    ``scan_in[8]``, the top's clk_ring      275     inverted
+                    registers, ``scan_out[8]``
+======  ==========  ======================================  ======  ============
+
+The tile holds 39,958 scan flops in its 9 chains. In the partition chain 0 holds 1,079
+flops (inverted) and chains 1 to 7 hold 1,080 each (not inverted), 8,639 in all, so by
+difference the top segments hold 640 flops on chain 0 and 641 on the others. In ``shift`` the tile's
+worst setup slack is +278.7 ps at SS and its hold slack is that of ``func`` (tile
+sign-off).
+
+Clock insertion delay and skew at the ports
+-------------------------------------------
+
+The insertion delay below is the mean clock arrival at the level's port registers,
+from its clock port, in ``func``. Port skew is the largest distance of a port register's
+arrival from that mean, and its limit in ``func`` is 5% of the period (47.15 ps on
+clk_core, 400 ps on clk_ring).
+
+=========  ==========  ==============  =======  =======  =======  =============  ==================
+Level      Clock       Port registers  SS (ps)  TT (ps)  FF (ps)  Port skew SS   Run
+=========  ==========  ==============  =======  =======  =======  =============  ==================
+partition  clk_core    830             270.9    200.7    161.4    30.1 ps        partition sign-off
+tile       clk_core    279             556.9    412.0    327.9    22.5 ps        tile sign-off
+tile       clk_ring    21              127.5    96.1     78.3     11.4 ps        tile sign-off
+=========  ==========  ==============  =======  =======  =======  =============  ==================
+
+Port skew at TT and FF is smaller: 25.5 and 22.5 ps in the partition, 18.2 and 15.9 ps
+on the tile's clk_core, 10.5 and 10.0 ps on its clk_ring. The worst register clock slew
+is 42.8 ps at TT in the partition and 45.5 ps at TT at the tile (limit 60 ps), and the
+whole tree's skew is 68.7 ps in the partition and 83.0 ps at the tile (partition
+sign-off, tile sign-off).
+
+Sign-off state
+--------------
+
+==========================  ============================  ============================  ==================
+Figure                      Partition                     Tile                          Run
+==========================  ============================  ============================  ==================
+setup slack, worst          +15.36 ps at SS               +6.20 ps at SS                partition and tile
+                                                                                        sign-off
+hold slack, worst           +5.59 ps at FF                +3.01 ps at FF                partition and tile
+                                                                                        sign-off
+flat across the hierarchy                                 SS setup +6.2 ps, hold +5.4   own checks
+                                                          ps; FF setup +191.7 ps,
+                                                          hold +1.5 ps
+verdict                     ``SIGNOFF PASS partition``    ``SIGNOFF OPEN tile (not      partition and tile
+                                                          signed off): 28 passed;       sign-off
+                                                          open: ir``
+==========================  ============================  ============================  ==================
+
+Open items
+----------
+
+The tile is handed over from its best routed database while these stay open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Item
+     - Figure
+     - Run
+   * - static IR drop at the tile in sign-off
+     - 2.41% on VDD and 3.48% on VSS (limit 1.5%), at the partitions' supply
+       terminals, where the solver joins each partition's whole current to the middle
+       of its 201.7 um M6 straps. With that current spread over the strap crossings,
+       the top's cells read 1.115% and 1.065%.
+     - tile sign-off, own checks
+   * - clock trunks off their layers (rules report)
+     - partition: 50 of 185 trunk nets, 37.78 um off M5 and M6, worst 5.27 um. Tile:
+       30 of 136 nets, 34.62 um off M6 and M7, worst 5.94 um, the jogs of the via
+       stacks within about 3 um of the buffers' pins.
+     - own checks
+   * - ``make signoff`` from a clean checkout
+     - 8,186 s. SIGNOFF PASS at the partition, and the tile failing only on pending
+       rows and recorded figures that commit dbc3c73 still held, with ir open. It has
+       not been run on a later commit.
+     - clean build
+   * - the tile's build does not repeat exactly
+     - The clock tree's mirroring step moved 5,258 cells in one build and 5,257 in
+       another from the same inputs. The clean build read setup +4.48 ps and hold
+       +3.16 ps against +6.20 ps and +3.01 ps.
+     - clean build
+
+Rebuilding the views
+--------------------
+
+Both levels and every hand-off view are built from a clean checkout with the installed
+tools (OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python
+3.11, the ``signoff`` command) and the ASAP7 platform in
+``$FLOW_HOME/platforms/asap7``. Make ``build`` a link to a folder outside the checkout
+to keep the stages between checkouts. Stages run on 12 threads and are redone only
+when the content of their inputs changes.
+
+``make partition-route partition-abstract tile-route`` builds both levels to GDS, and
+``make handoff`` then writes the views into ``build/handoff``: the tile GDS, the
+netlists, the SPEF of each extraction corner, the LEF, the Liberty view of each corner,
+plain SDC for each level and mode, the rules report, and a manifest with the SHA-256 of
+every file.
+
+``make signoff`` rebuilds both levels from RTL to GDS, the ECO stages included, writes
+the views, runs the whole sign-off run of the partition and then of the tile, and runs
+the project's own checks: rules report, implementation targets, flat timing, scan
+shift of both levels, scan port proof, the tile's own drop check and the four-state
+reset simulation. It ends with a line ``N passed, N failed``. On the clean build it
+took 8,186 s (5,182 s of it for both levels and the views) while other runs shared the
+15 cores. The tile is signed off by a run that ends with ``SIGNOFF PASS`` at every level and
+passes those checks.

@@ -60,7 +60,7 @@ of both levels at full size with NUM_QUEUES = 8, the vector testbench with ten r
 constraints by mode, and the team's flow from RTL to GDS with a stage database each
 (synthesis, floorplan, scan, placement, clock tree, global and detailed routing, three
 ECO stages on the routed database, fill and extraction, GDS, the partition's abstract
-with one timing view per corner, and `make views` and `make signoff`). Both levels are
+with one timing view per corner, and `make handoff` and `make signoff`). Both levels are
 built from committed files through GDS by `make partition-route partition-abstract
 tile-route`. The partition's whole sign-off run passes every check, and the tile's
 passes every check but static IR drop: timing in both modes at all three corners, the
@@ -132,7 +132,8 @@ Other targets:
 | `make partition-route` | partition through the clock tree, routing, the three ECO stages, fill, extraction and GDS |
 | `make partition-abstract` | LEF and one Liberty view per corner of the routed partition, each in its own session |
 | `make tile-place`, `make tile-route` | tile on the partition's abstract, to detailed placement or to GDS |
-| `make views` | hand-off views of both levels in build/views: GDS, LEF, Liberty, netlist, SPEF, SDC |
+| `make handoff` | hand-off set of both levels in build/handoff from the routed databases: the tile GDS with the four partitions merged, the tile's LEF, the partition's LEF and Liberty per corner, netlists, SPEF per corner, plain SDC per level, mode and corner, the rules reports and manifest.tsv (`make views` is an alias) |
+| `make own-sdc` | times each plain hand-off SDC with the SPEF in an OpenROAD session of its own and compares the slow-corner setup and fast-corner hold slack with the sign-off run's, within 1 ps |
 | `make signoff` | both levels to GDS, the whole sign-off run of each, and the project's own checks |
 | `make partition-check`, `make tile-check` | constraints, macros, supplies, floorplan and scan targets |
 | `python3 tests/gen_cases.py` | regenerates the test vectors from the reference model |
