@@ -1,8 +1,9 @@
 Jerboa-CP integration notes
 ===========================
 
-The tile is delivered as a hard macro with its GDS, LEF abstract, Liberty timing
-views for the slow and fast corners, netlist, SPEF and SDC. The switch places sixteen
+The tile is delivered as a hard macro with its GDS, LEF abstract, netlist, SPEF and
+plain SDC, and its partition with a LEF abstract and Liberty timing views at the slow,
+typical and fast corners (Jerboa-CP hand-off notes). The switch places sixteen
 tiles. Each tile serves eight 400G ports, two for each partition, so a tile's west
 edge faces the queue manager of those eight ports and its east edge faces their
 egress scheduler.
@@ -23,7 +24,7 @@ Clocks and resets
 -----------------
 
 ``clk_core`` (943 ps) and ``clk_ring`` (8 ns) are asynchronous to each other. The
-tile's timing views give the insertion delay of both trees. Each reset is synchronous
+hand-off notes give the insertion delay of both trees at the tile's ports. Each reset is synchronous
 to its own clock, active low, and must be held for at least 4 clk_ring cycles. The
 resets may be applied alone or together and in either order. The number of cycles
 from a reset edge to its effect is given in the interface document (Jerboa-CP
