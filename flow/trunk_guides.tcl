@@ -17,6 +17,14 @@ proc trunk_is_buffer {inst} {
   return [expr {[lsort $directions] eq {INPUT OUTPUT}}]
 }
 
+proc trunk_is_clock_leaf {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ASYNC_DFF)} [$master getName]]}]
+}
+
+# Clock nets from the clock ports through buffers, inverters and clock gates. A net is
+# trunk when none of its loads is a register's or a macro's clock pin, the same
+# definition as the rules report.
 proc trunk_nets {block} {
   set queue {}
   foreach name {clk_core clk_ring} {
@@ -34,18 +42,15 @@ proc trunk_nets {block} {
       continue
     }
     dict set seen [$net getId] 1
-    set drivers {}
     set loads {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend drivers [$iterm getInst]
-      } elseif {[$iterm isInputSignal]} {
+      if {[$iterm isInputSignal]} {
         lappend loads [$iterm getInst]
       }
     }
     set trunk [expr {[llength $loads] > 0}]
-    foreach inst [concat $drivers $loads] {
-      if {![trunk_is_buffer $inst]} {
+    foreach inst $loads {
+      if {[trunk_is_clock_leaf $inst]} {
         set trunk 0
       }
     }
