@@ -103,9 +103,14 @@ proc report_figures {stage} {
 
 report_figures before
 
-# Registers far from their leaf buffer, whose clock pins are over the limit
+# Registers far from their leaf buffer, whose clock pins are over the limit. The hold
+# stage mends the flops among them too (on the sixth pass the partition reached it with
+# eight), and leaves the SRAMs' clocks, whose latency the setup paths through them follow.
 set clock_loads {}
-foreach pin [expr {$eco_mode eq "repair" ? [register_clock_pins] : {}}] {
+foreach pin [register_clock_pins] {
+  if {$eco_mode eq "hold" && [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    continue
+  }
   if {[corner_slew $pin slow] > $clock_slew_limit} {
     lappend clock_loads $pin
   }
@@ -126,7 +131,8 @@ proc worst_slack_ps {min_max} {
 set electrical_clean [expr {$eco_mode eq "hold" || ([sta::max_slew_violation_count] == 0
   && [sta::max_capacitance_violation_count] == 0)}]
 set setup_clean [expr {$eco_mode eq "hold" || [worst_slack_ps max] >= $setup_margin}]
-if {$electrical_clean && ![llength $clock_loads] && $setup_clean
+set port_check [expr {$eco_mode eq "hold" && $level eq "tile"}]
+if {$electrical_clean && ![llength $clock_loads] && $setup_clean && !$port_check
     && [worst_slack_ps min] >= $hold_margin} {
   puts "ECO: nothing to repair, the routed database is kept as it is"
   save_stage $output_stage
@@ -209,6 +215,20 @@ if {$eco_mode eq "repair"} {
 if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
     -max_buffer_percent 40} message]} {
   puts "Hold repair stopped: $message"
+}
+
+# The flow times every corner against one port reference register, while sign-off takes
+# the register nearest each corner's own mean. At the tile's fast corner that moved
+# rst_core_n's hold by about 10 ps (sixth pass), so paths from the ports are mended to a
+# 20 ps margin there.
+if {$port_check} {
+  set register_clocks [all_registers -clock_pins]
+  set_false_path -hold -from $register_clocks
+  if {[catch {repair_timing -hold -hold_margin 20 -setup_margin $setup_margin \
+      -max_buffer_percent 40} message]} {
+    puts "Port hold repair stopped: $message"
+  }
+  unset_path_exceptions -hold -from $register_clocks
 }
 
 # New and resized cells
