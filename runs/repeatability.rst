@@ -41,3 +41,26 @@ tile slack at global route end        -1.07 / +8.09 ps        +1.12 / +8.01 ps
 
 The wire length grows by about 1%, and the slack at global route, where the flow judges
 a layout, is no worse at either level.
+
+Two builds of one commit
+------------------------
+
+Commit 1f3cf14 was built twice from empty build folders with 12 threads a stage: by
+`make signoff` on a clean clone, and by `make partition-route partition-abstract
+tile-route` in a second folder at the lowest scheduling priority, on the same machine at
+the same time. The second build was stopped in the tile's detailed routing.
+
+=========  ====================================  ================================================================
+Level      File                                  SHA-256, the same in both builds
+=========  ====================================  ================================================================
+partition  final.def                             903c141cf130a394362565df9c25b5bd80e6a5e1d4e57856c2d87d6f6671668c
+partition  final.v                               7322d78606e4bc72b3857e2a2c385ccf5961fe63c156d34c1896d60d618dac35
+partition  jcp_partition_slow.lib                cac8250c18673e2dc97c9dd95024c8df36651f741b3d9dd1d839a519e333ac84
+partition  jcp_partition_typical.lib             fb82df43a4973bde005a5129e1b7dfaf0c70878c116ebed56ff7e45081aafe76
+partition  jcp_partition_fast.lib                ad77a7d68ab98dc540312e0d3c8618827fb80e6bae9cf2f2cb8f300e523c6f1c
+tile       DEF of placed.odb                     357a2beeb11792b5b6da66b7b3bab99bf800c05fca7cc658c995d0f5d969b553
+tile       DEF of cts.odb                        b3aa61b8b80ee25166dfbf0f4a4ae9930b1aca7cf44cd25508d6b627c768ff6a
+tile       DEF of groute.odb                     a6dd735791345dcfdcd46bba1b5491634b5ada7f0828fa02d1549438160d92ed
+=========  ====================================  ================================================================
+
+The tile's detailed routing and the stages after it were not compared.
