@@ -8,7 +8,7 @@ SIGNOFF_STEPS := handoff signoff-partition signoff-tile own-sdc own-rules own-im
 
 signoff:
 	@begin=$$(date +%s); \
-	bash scripts/ci_steps.sh $(SIGNOFF_STEPS); status=$$?; \
+	status=0; bash scripts/ci_steps.sh $(SIGNOFF_STEPS) || status=$$?; \
 	echo "make signoff took $$(( $$(date +%s) - begin )) s"; exit $$status
 
 # Whole runs, recorded in runs/signoff.csv; the tile's levels check reads the partition's
