@@ -104,13 +104,10 @@ proc report_figures {stage} {
 report_figures before
 
 # Registers far from their leaf buffer, whose clock pins are over the limit. The hold
-# stage mends the flops among them too (on the sixth pass the partition reached it with
-# eight), and leaves the SRAMs' clocks, whose latency the setup paths through them follow.
+# stage leaves them: with eight such flops' clock buffers its detailed route of the
+# sixth pass's partition stalled at 400 M1 and M2 spacing violations.
 set clock_loads {}
-foreach pin [register_clock_pins] {
-  if {$eco_mode eq "hold" && [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-    continue
-  }
+foreach pin [expr {$eco_mode eq "repair" ? [register_clock_pins] : {}}] {
   if {[corner_slew $pin slow] > $clock_slew_limit} {
     lappend clock_loads $pin
   }
