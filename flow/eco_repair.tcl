@@ -218,12 +218,26 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_m
 # the register nearest each corner's own mean. At the tile's fast corner that moved
 # rst_core_n's hold by about 10 ps (sixth pass), so paths from the ports are mended to a
 # 20 ps margin there.
+# The ports' own nets stay as they are: a buffer that this repair put on scan_in[8]'s
+# net beside the die edge was left unrouted from the port by the detailed router.
 if {$port_check} {
   set register_clocks [all_registers -clock_pins]
+  set port_nets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL" && ![[$bterm getNet] isDoNotTouch]} {
+      lappend port_nets [$bterm getNet]
+    }
+  }
   set_false_path -hold -from $register_clocks
+  foreach net $port_nets {
+    $net setDoNotTouch 1
+  }
   if {[catch {repair_timing -hold -hold_margin 20 -setup_margin $setup_margin \
       -max_buffer_percent 40} message]} {
     puts "Port hold repair stopped: $message"
+  }
+  foreach net $port_nets {
+    $net setDoNotTouch 0
   }
   unset_path_exceptions -hold -from $register_clocks
 }
