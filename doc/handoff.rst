@@ -8,9 +8,10 @@ in the interface document (Jerboa-CP interface), and the tile's place in the swi
 the integration notes (Jerboa-CP integration notes). These notes give the physical and
 timing data that the chip needs.
 
-The partition is signed off. The tile is routed to GDS on the partition's views and
-passes every sign-off check but static IR drop, so it is not signed off (see Open
-items).
+Neither level is signed off in the release build. The partition passes every sign-off
+check but its clock slew, where three flop clock pins are over the limit. The tile is
+routed to GDS on the partition's views and fails sign-off on one port net,
+``scan_in[8]``, that was left without wire. The open items are listed at the end.
 
 Runs
 ----
@@ -19,23 +20,35 @@ Every measured figure below names the run that made it, by the names in this tab
 A rebuild replaces this table and the figures that name its runs. Targets and budgets
 name the document section that sets them instead.
 
-==================  ========================================================  ================================
-Run                 Made by                                                   Record
-==================  ========================================================  ================================
-partition build     fifth pass, ``make partition-route partition-abstract``   Routing of both levels
-                    at commit 6984e33 from an empty build folder, 12 threads  (Partition, fifth pass)
-tile build          fifth pass, ``make tile-route`` at commit dbc3c73 on the  Routing of both levels
-                    partition build's views, 12 threads                       (Tile, fifth pass)
-partition sign-off  whole sign-off run with ``--record`` on the partition     Routing of both levels
-                    build, ``SIGNOFF PASS partition``                         (Partition, fifth pass)
-tile sign-off       second whole sign-off run with ``--record`` on the tile   Routing of both levels
-                    build, ``SIGNOFF OPEN tile``, open only on ir             (Tile, fifth pass)
-own checks          the project's own checks on the partition and tile        Routing of both levels
-                    builds                                                    (both fifth pass sections)
-clean build         ``make signoff`` on a clean checkout of commit dbc3c73    Routing of both levels
-                                                                              (make signoff from a clean
-                                                                              checkout)
-==================  ========================================================  ================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Made by
+   * - release build
+     - ``make signoff`` on a clean clone of commit e10ecf0, brought forward to 8509ab9
+       while it ran (the two differ only in ``signoff/pending``), 12 threads a stage.
+       Its build folder started as a copy of the first clean build's stages. Both levels kept every stage through the threshold-voltage ECO by content
+       hash and ran the hold ECO again. The partition's hold ECO found nothing to repair,
+       so its database, GDS and views are those of the first clean build (the same
+       SHA-256 of ``final.def``). The tile was built anew from the hold ECO on.
+   * - release partition sign-off
+     - whole sign-off run on the release build's partition, in the same build folder
+       but outside ``make signoff``, whose own partition step stopped after 1 s because
+       the output folder held files that sign-off had not written.
+       ``SIGNOFF OPEN partition``, open only on clocks.
+   * - release tile sign-off
+     - whole sign-off run with ``--record`` on the release build's tile, in
+       ``make signoff``. ``SIGNOFF FAIL tile``, failed on routing, lvs and parasitics,
+       open on levels. It ran before the partition's report existed, so its power and
+       drop count the partitions at no power (see Open items).
+   * - release own checks
+     - the project's own checks in ``make signoff`` on the release build
+   * - first clean build
+     - ``make signoff`` on a clean clone of commit 1f3cf14 from an empty build folder,
+       12 threads a stage, with its whole sign-off runs of both levels
+       (Routing of both levels, Sixth pass, first build)
 
 Timing on paths through the SRAMs rests on the kit's typical-only SRAM views, with 10%
 derates each way, and power and drop rest on the stated macro power, so those figures
@@ -45,33 +58,32 @@ the hierarchy covers the paths inside the partitions.
 Outlines and layers
 -------------------
 
-Both levels have a core 1.080 um inside the die on every side (partition build, tile
-build).
+Both levels have a core 1.080 um inside the die on every side (release build).
 
-=========  =========================  ====================================  ===============
+=========  =========================  ====================================  ===================
 Level      Die (um)                   Contents                              Run
-=========  =========================  ====================================  ===============
-partition  203.904 x 77.760           36,868 cells, four                    partition build
-           (15,856 um2)               ``fakeregfile_128x64`` and one
+=========  =========================  ====================================  ===================
+partition  203.904 x 77.760           36,779 cells, four                    release build,
+           (15,856 um2)               ``fakeregfile_128x64`` and one        release own checks
                                       ``fakeram7_64x256``
-tile       247.104 x 347.760          four partitions, 17,875 cells of the  tile build
-           (85,933 um2, 1.407:1)      top and two ``fakeram_256x64``,
-                                      165,347 cells in all (own checks)
-=========  =========================  ====================================  ===============
+tile       247.104 x 347.760          four partitions, 18,382 cells of the  release build,
+           (85,933 um2, 1.407:1)      top and two ``fakeram_256x64``,       release own checks
+                                      165,498 cells in all
+=========  =========================  ====================================  ===================
 
 The die outlines are the ceilings locked at RTL freeze (Jerboa-CP specification,
 Floorplan). In the tile every block stands in R0:
 
-===============================  ======================  ======================  ==========
+===============================  ======================  ======================  =============
 Instance                         Lower left (um)         Upper right (um)        Run
-===============================  ======================  ======================  ==========
-``u_part0`` (north)              6.912, 265.680          210.816, 343.440        tile build
-``u_part1``                      6.912, 179.280          210.816, 257.040        tile build
-``u_part2``                      6.912, 92.880           210.816, 170.640        tile build
-``u_part3`` (south)              6.912, 6.480            210.816, 84.240         tile build
-``u_builder.u_table_low``        220.752, 47.520         237.472, 89.520         tile build
-``u_builder.u_table_high``       220.752, 2.160          237.472, 44.160         tile build
-===============================  ======================  ======================  ==========
+===============================  ======================  ======================  =============
+``u_part0`` (north)              6.912, 265.680          210.816, 343.440        release build
+``u_part1``                      6.912, 179.280          210.816, 257.040        release build
+``u_part2``                      6.912, 92.880           210.816, 170.640        release build
+``u_part3`` (south)              6.912, 6.480            210.816, 84.240         release build
+``u_builder.u_table_low``        220.752, 47.520         237.472, 89.520         release build
+``u_builder.u_table_high``       220.752, 2.160          237.472, 44.160         release build
+===============================  ======================  ======================  =============
 
 The partitions are 8.64 um apart, and the strip east of them is 36.288 um wide.
 
@@ -84,19 +96,19 @@ tile       M2 to M7        rails M1, M2; straps M5, M6;        signals M4, M5;  
                            bundles M7; straps M8, M9           supply M9
 =========  ==============  ==================================  ================  ============
 
-Signal wire by layer, in um, from the sign-off runs (partition sign-off, tile
-sign-off):
+Signal wire by layer, in um, from the sign-off runs (release partition sign-off,
+release tile sign-off):
 
 =====  =========  =======
 Layer  Partition  Tile
 =====  =========  =======
-M2     45,027     30,356
-M3     80,304     97,405
-M4     78,674     50,709
-M5     24,350     61,054
-M6     48,783     14,551
-M7     0          20,644
-All    277,138    274,720
+M2     46,312     30,193
+M3     82,861     97,099
+M4     80,262     51,068
+M5     24,123     61,183
+M6     46,897     14,803
+M7     0          20,927
+All    280,456    275,273
 =====  =========  =======
 
 Pins
@@ -108,7 +120,7 @@ level's own coordinates. The highest bit of each bus, or of each partition's sli
 a tile bus, is the northmost on the west and east edges and the westmost on the south
 edge. The north edge has no pins.
 
-Tile pins (tile build). Each west and east port of partition p stands level with that
+Tile pins (release build). Each west and east port of partition p stands level with that
 partition's own pin, so a bit crosses the margin or the strip straight through its
 port buffer.
 
@@ -161,7 +173,7 @@ south  ``ring_out_data[7:0]``                M5                 x 218.028 to 228
 south  ``scan_out[8:0]``                     M5                 x 230.172 to 242.364
 =====  ====================================  =================  =====================
 
-Partition pins (partition build). The west edge carries the header beats in the north
+Partition pins (release build). The west edge carries the header beats in the north
 for the header store and the descriptor in the south for the pipe. On the east edge the
 clock pin is at the middle, where the tile's trunk taps it, with the notification
 handshake north of it and the register bus, reset, scan and descriptor outputs south
@@ -200,10 +212,10 @@ M7 is vertical, with 3,861 tracks across the tile at a 0.064 um pitch from x = 0
 um. Every fourth track, counted from the die's west edge (index 0 mod 4), is free of
 any shape, supply included, for the chip's own routing over the tile. These are the
 966 tracks at x = 0.016 + 0.256k um (k = 0 to 965, the last at 247.056 um), each kept
-clear 0.032 um wide over the whole die height (tile build). The partitions stand on
+clear 0.032 um wide over the whole die height (release build). The partitions stand on
 the same grid (their west edge at x = 6.912 um) and use no M7. The tile's own M7
 supply bundles use tracks 4k+1 and 4k+3, and its signals the others. The rules report
-finds no shape on the 966 tracks (own checks). The tile's LEF blocks M7 with 965
+finds no shape on the 966 tracks (release own checks). The tile's LEF blocks M7 with 965
 strips between these tracks, each 0.048 um clear of a track's centre line, so that a
 chip router sees the tracks as free (flow/lef.tcl).
 
@@ -216,15 +228,15 @@ top and 1.0% for each partition (Jerboa-CP specification, Power).
 ===========  =====  ======================================================  ===============
 Level        Net    Supply pins                                             Run
 ===========  =====  ======================================================  ===============
-tile         VDD    24 M9 straps, 2 um wide and 345.618 um long, four to    tile build
+tile         VDD    24 M9 straps, 2 um wide and 345.618 um long, four to    release build
                     a bump column at its centre -7.5, -2.5, +2.5 and +7.5
                     um, columns at x = 20 + 40k um (x = 12.5 to 227.5 um)
-tile         VSS    23 M9 straps as for VDD, columns at x = 40k um          tile build
+tile         VSS    23 M9 straps as for VDD, columns at x = 40k um          release build
                     (x = 32.5 to 242.5 um, since a strap at 247.5 um
                     would fall outside the die)
-partition    VDD    14 M6 straps, 0.288 um wide and 201.744 um long, at     partition build
+partition    VDD    14 M6 straps, 0.288 um wide and 201.744 um long, at     release build
                     y = 1.977 + 5.4k um
-partition    VSS    14 M6 straps as for VDD, at y = 1.593 + 5.4k um         partition build
+partition    VSS    14 M6 straps as for VDD, at y = 1.593 + 5.4k um         release build
 ===========  =====  ======================================================  ===============
 
 The tile feeds the partitions' M6 pins from its M7 bundles, a VDD bundle every 5.376
@@ -234,11 +246,11 @@ alternate between VDD and VSS every 2.857 um (Jerboa-CP specification, Power).
 The tile's drop analysis assumes supply bumps 10 um across, VDD at x and y = 20 + 40k
 um and VSS at x and y = 40k um. The 54 VDD and 48 VSS bumps whose footprint lies inside
 the core are the sources, each taken at ten points, five points 2 um apart on each of
-the two M9 straps under the bump, so 540 points for VDD and 480 for VSS (tile
+the two M9 straps under the bump, so 540 points for VDD and 480 for VSS (release tile
 sign-off). The partition's own analysis takes its sources at the crossings of its M6
 straps with tile M7 bundles every 10.752 um, 266 points for VDD and 252 for VSS
-(partition sign-off). Both analyses take the power of the testbench's sustained
-workload (``+test=workload``) in ``func`` at TT.
+(release partition sign-off). Both analyses take the power of the testbench's
+sustained workload (``+test=workload``) in ``func`` at TT.
 
 ==========================  ==================================  =========  ============  ==========
 Macro                       Kind                                Each (mW)  Instances     Total (mW)
@@ -253,20 +265,25 @@ Macro                       Kind                                Each (mW)  Insta
 These are the specification's estimates for the analysis (Jerboa-CP specification,
 Power), 16 mW a partition, 8 mW at the top and 72 mW for the tile.
 
-=======================  ===================  ===============================  =================
+=======================  ===================  ===============================  ==========================
 Result                   Partition            Tile                             Run
-=======================  ===================  ===============================  =================
-power, TT, workload      52.25 mW             227.28 mW, each partition        partition and
-                                              counted at 52.25 mW              tile sign-off
-static drop, VDD         0.996% (6.97 mV)     2.41% at u_part3's terminals     partition and
-                                              (open)                           tile sign-off
-static drop, VSS         0.875%               3.48% at u_part0's terminals     partition and
-                                              (open)                           tile sign-off
-tile's own drop check                         top's cells 1.115% on VDD and    own checks
-                                              1.065% on VSS; the partitions'
-                                              strap crossings 0.381% and
-                                              1.034%
-=======================  ===================  ===============================  =================
+=======================  ===================  ===============================  ==========================
+power, TT, workload      52.22 mW             18.21 mW, the top alone, since   release partition and tile
+                                              the partitions were left out     sign-off
+                                              (see Open items)
+static drop, VDD         0.945% (6.61 mV)     1.04% on the top's current       release partition and tile
+                                              only (open)                      sign-off
+static drop, VSS         0.876%               1.16% on the top's current       release partition and tile
+                                              only (open)                      sign-off
+static drop with the                          2.41% VDD at u_part3's           first clean build
+partitions' current                           terminals, 3.48% VSS at
+                                              u_part0's (open)
+tile's own drop check                         227 mW, each partition at        release own checks
+                                              52.22 mW; top's cells 1.070%
+                                              on VDD and 1.185% on VSS; the
+                                              partitions' strap crossings
+                                              0.381% and 1.033%
+=======================  ===================  ===============================  ==========================
 
 The tile's own drop check spreads each partition's current over the crossings of its
 straps with the tile's M7 bundles, instead of joining it to the middle of each strap.
@@ -296,8 +313,8 @@ FF      0.77 V    0 C          setup and hold
 Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock in both modes. The
 derates are 5% each way on every cell and net, and 10% each way on the SRAM cells,
 whose views are typical only. Sign-off extracts each corner with one set of RC rules,
-so the wire capacitance is the same at all three, 46.01 pF in the partition (partition
-sign-off) and 49.33 pF at the tile (tile sign-off).
+so the wire capacitance is the same at all three, 46.82 pF in the partition (release
+partition sign-off) and 49.46 pF at the tile (release tile sign-off).
 
 Port budgets
 ------------
@@ -355,8 +372,8 @@ Timing exceptions
 
 Every exception has a written reason beside it in the constraints. Sign-off counts the
 case analysis on ``scan_en`` as one, so it reports 1 exception in the partition and 6
-at the tile, with 489 excepted endpoints at the tile (partition sign-off, tile
-sign-off).
+at the tile, with 489 excepted endpoints at the tile (release partition sign-off,
+release tile sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -377,10 +394,10 @@ sign-off).
      - The clocks are asynchronous. Every path between them is a toggle through a
        ``jcp_sync`` synchronizer, or request and answer registers held stable until
        that toggle is seen. Sign-off's crossing check finds every crossing listed with
-       its scheme (tile sign-off): the request toggle and the answer toggle through
-       their synchronizers, 67 qualified request paths and 66 qualified answer paths,
-       and the core reset into the ring node through its own synchronizer. It checks
-       structure only, and the data's stability is left to the testbench runs
+       its scheme (release tile sign-off): the request toggle and the answer toggle
+       through their synchronizers, 67 qualified request paths and 66 qualified answer
+       paths, and the core reset into the ring node through its own synchronizer. It
+       checks structure only, and the data's stability is left to the testbench runs
        ``reset_core``, ``reset_ring`` and ``ring``.
    * - ``set_false_path -hold`` both ways between the clocks
      - tile
@@ -392,8 +409,8 @@ sign-off).
      - The scan inputs are budgeted in shift only. Each one reaches only SI pins of
        scan flops whose SE follows scan_en, which is 0 here, and the kit's scan flop
        ignores SI at SE = 0. The project's scan port proof shows this on the routed
-       netlists of both levels: ``SCAN PORTS PASS: 9 ports, one SI endpoint each``
-       (own checks). Hold stays checked in both modes, and setup in ``shift``. The
+       netlists of both levels, with one SI endpoint for each of the 9 ports (release
+       own checks). Hold stays checked in both modes, and setup in ``shift``. The
        eight core scan inputs are listed to sign-off as a static crossing into
        ``u_part0`` in ``func``, with the same reason.
 
@@ -412,8 +429,8 @@ Scan
 Full scan with synchronous resets. Shift runs both clocks at 10 ns (100 MHz) with
 ``scan_en`` = 1. Every scan flop of the kit inverts, so a chain's output is its input
 delayed by the chain's length and inverted when the length is odd. The lengths below
-are from the scan shift simulation of the routed netlists (own checks), which returned
-128 of 128 bits on every chain.
+are from the scan shift simulation of the routed netlists (release own checks), which
+returned 128 of 128 bits on every chain.
 
 ======  ==========  ======================================  ======  ============
 Chain   Clock       Path                                    Flops   Output
@@ -428,9 +445,9 @@ Chain   Clock       Path                                    Flops   Output
 
 The tile holds 39,958 scan flops in its 9 chains. In the partition chain 0 holds 1,079
 flops (inverted) and chains 1 to 7 hold 1,080 each (not inverted), 8,639 in all, so by
-difference the top segments hold 640 flops on chain 0 and 641 on the others. In ``shift`` the tile's
-worst setup slack is +278.7 ps at SS and its hold slack is that of ``func`` (tile
-sign-off).
+difference the top segments hold 640 flops on chain 0 and 641 on the others. In
+``shift`` the tile's worst setup slack is +272.3 ps at SS and its hold slack is that of
+``func`` (release tile sign-off).
 
 Clock insertion delay and skew at the ports
 -------------------------------------------
@@ -440,42 +457,44 @@ from its clock port, in ``func``. Port skew is the largest distance of a port re
 arrival from that mean, and its limit in ``func`` is 5% of the period (47.15 ps on
 clk_core, 400 ps on clk_ring).
 
-=========  ==========  ==============  =======  =======  =======  =============  ==================
+=========  ==========  ==============  =======  =======  =======  =============  ==========================
 Level      Clock       Port registers  SS (ps)  TT (ps)  FF (ps)  Port skew SS   Run
-=========  ==========  ==============  =======  =======  =======  =============  ==================
-partition  clk_core    830             270.9    200.7    161.4    30.1 ps        partition sign-off
-tile       clk_core    279             556.9    412.0    327.9    22.5 ps        tile sign-off
-tile       clk_ring    21              127.5    96.1     78.3     11.4 ps        tile sign-off
-=========  ==========  ==============  =======  =======  =======  =============  ==================
+=========  ==========  ==============  =======  =======  =======  =============  ==========================
+partition  clk_core    830             281.2    207.8    167.1    32.6 ps        release partition sign-off
+tile       clk_core    279             586.6    434.9    346.7    38.5 ps        release tile sign-off
+tile       clk_ring    21              132.7    99.7     80.9     15.1 ps        release tile sign-off
+=========  ==========  ==============  =======  =======  =======  =============  ==========================
 
-Port skew at TT and FF is smaller: 25.5 and 22.5 ps in the partition, 18.2 and 15.9 ps
-on the tile's clk_core, 10.5 and 10.0 ps on its clk_ring. The worst register clock slew
-is 42.8 ps at TT in the partition and 45.5 ps at TT at the tile (limit 60 ps), and the
-whole tree's skew is 68.7 ps in the partition and 83.0 ps at the tile (partition
-sign-off, tile sign-off).
+Port skew at TT and FF is 24.4 and 20.0 ps in the partition, 40.8 and 41.6 ps on the
+tile's clk_core, and 12.9 and 11.6 ps on its clk_ring. The worst register clock slew at
+TT is 69.0 ps in the partition, where 3 of its 8,639 flop clock pins are over the 60 ps
+limit (see Open items), and 47.5 ps at the tile. The whole tree's skew is 70.4 ps in the
+partition and 53.8 ps at the tile (release partition sign-off, release tile sign-off).
 
 Sign-off state
 --------------
 
-==========================  ============================  ============================  ==================
+==========================  ============================  ============================  ============================
 Figure                      Partition                     Tile                          Run
-==========================  ============================  ============================  ==================
-setup slack, worst          +15.36 ps at SS               +6.20 ps at SS                partition and tile
+==========================  ============================  ============================  ============================
+setup slack, worst          +7.83 ps at SS                +9.30 ps at SS                release partition and tile
                                                                                         sign-off
-hold slack, worst           +5.59 ps at FF                +3.01 ps at FF                partition and tile
+hold slack, worst           +3.86 ps at FF                +0.93 ps at FF                release partition and tile
                                                                                         sign-off
-flat across the hierarchy                                 SS setup +6.2 ps, hold +5.4   own checks
+flat across the hierarchy                                 SS setup +9.3 ps, hold +4.8   release own checks
                                                           ps; FF setup +191.7 ps,
-                                                          hold +1.5 ps
-verdict                     ``SIGNOFF PASS partition``    ``SIGNOFF OPEN tile (not      partition and tile
-                                                          signed off): 28 passed;       sign-off
-                                                          open: ir``
-==========================  ============================  ============================  ==================
+                                                          hold -6.0 ps (open)
+verdict                     ``SIGNOFF OPEN partition      ``SIGNOFF FAIL tile (not      release partition and tile
+                            (not signed off): 26          signed off): 24 passed;       sign-off
+                            passed; open: clocks``        failed: routing, lvs,
+                                                          parasitics; open: levels``
+==========================  ============================  ============================  ============================
 
 Open items
 ----------
 
-The tile is handed over from its best routed database while these stay open:
+Both levels are handed over from the release build's routed databases while these stay
+open:
 
 .. list-table::
    :header-rows: 1
@@ -484,27 +503,48 @@ The tile is handed over from its best routed database while these stay open:
    * - Item
      - Figure
      - Run
+   * - clock slew in the partition (sign-off's clocks check, listed as not met)
+     - 69.0 ps at TT (limit 60 ps) on 3 of the 8,639 flop clock pins, worst
+       ``u_ntf_unit.u_source.staging_high[85]``. The tile's levels check stays open
+       because the partition is not signed off.
+     - release partition sign-off, release tile sign-off
+   * - ``scan_in[8]`` without wire at the tile (routing, lvs and parasitics fail)
+     - 1 of 21,079 signal nets open. The net has no wire between the port and
+       ``hold3707``, the buffer that the hold ECO placed on it, so the port's pin does
+       not reach ``hold3707/A`` and the net has no parasitics at any corner.
+     - release tile sign-off, release build
    * - static IR drop at the tile in sign-off
-     - 2.41% on VDD and 3.48% on VSS (limit 1.5%), at the partitions' supply
-       terminals, where the solver joins each partition's whole current to the middle
-       of its 201.7 um M6 straps. With that current spread over the strap crossings,
-       the top's cells read 1.115% and 1.065%.
-     - tile sign-off, own checks
+     - Sign-off ran before the partition's report existed and left the partitions'
+       power out (18.21 mW in all), so its 1.04% on VDD and 1.16% on VSS cover the
+       top's current only. The first clean build's tile sign-off, with each partition
+       at 52.22 mW, read 2.41% on VDD and 3.48% on VSS (limit 1.5%) at the
+       partitions' supply terminals, where the solver joins each partition's whole
+       current to the middles of its 201.7 um M6 straps. This stays open as a fault of the tool. ``scripts/tile_ir.tcl``, which
+       spreads that current over the straps' crossings with the top's M7, stands in
+       and passes with 1.070% and 1.185% at the top's cells.
+     - release tile sign-off, first clean build, release own checks
    * - clock trunks off their layers (rules report)
-     - partition: 50 of 185 trunk nets, 37.78 um off M5 and M6, worst 5.27 um. Tile:
-       30 of 136 nets, 34.62 um off M6 and M7, worst 5.94 um, the jogs of the via
-       stacks within about 3 um of the buffers' pins.
-     - own checks
-   * - ``make signoff`` from a clean checkout
-     - 8,186 s. SIGNOFF PASS at the partition, and the tile failing only on pending
-       rows and recorded figures that commit dbc3c73 still held, with ir open. It has
-       not been run on a later commit.
-     - clean build
-   * - the tile's build does not repeat exactly
-     - The clock tree's mirroring step moved 5,258 cells in one build and 5,257 in
-       another from the same inputs. The clean build read setup +4.48 ps and hold
-       +3.16 ps against +6.20 ps and +3.01 ps.
-     - clean build
+     - Partition: 54 of 322 trunk nets, 40.16 um off M5 and M6, worst 5.41 um
+       (``delaynet_26_clk_core``), 2 of them feeding clock gates. Tile: 28 of 159
+       nets, 24.42 um off M6 and M7, worst 3.76 um.
+     - release own checks
+   * - flat timing at FF
+     - hold -6.0 ps (TNS -50.7 ps), worst from ``u_part3/cn_data[26]`` into the top's
+       ``bus_rdata[96]`` register, with other partition outputs into ``bus_rdata``
+       and ``ntf_ready`` into ``u_fifo.count`` (-3.89 ps) behind it. The slow corner
+       passes.
+     - release own checks
+   * - plain SDC against sign-off (own-sdc)
+     - 4 passed, 4 failed. The tile's four cases matched sign-off within 0.001 ps.
+       The partition's four could not run, since its sign-off report did not exist yet.
+     - release own checks
+   * - ``make signoff`` from a clean clone
+     - 3,147 s, ending ``7 passed, 5 failed``. The failed steps are the partition's
+       sign-off (stopped at once, see Runs), the tile's sign-off, own-sdc, own-rules
+       and own-flat. The own checks of scan
+       shift at both levels, scan ports, implementation targets, the tile's drop and
+       the four-state reset passed.
+     - release build
 
 Rebuilding the views
 --------------------
@@ -517,16 +557,24 @@ to keep the stages between checkouts. Stages run on 12 threads and are redone on
 when the content of their inputs changes.
 
 ``make partition-route partition-abstract tile-route`` builds both levels to GDS, and
-``make handoff`` then writes the views into ``build/handoff``: the tile GDS, the
-netlists, the SPEF of each extraction corner, the LEF, the Liberty view of each corner,
-plain SDC for each level and mode, the rules report, and a manifest with the SHA-256 of
-every file.
+``make handoff`` then writes the views into ``build/handoff``. Each level gets its GDS
+(the tile's with the four partitions merged), netlist, LEF, rules report and the SPEF
+of each extraction corner. The partition also gets its Liberty view at each corner, and
+the tile has none. The constraints are 12 plain SDC files, one per level, mode and
+corner. A manifest lists every file with its SHA-256 (39 files in the release build).
+
+Shift-mode timing in OpenSTA needs the kit's sequential libraries without the condition
+on each clock gate's CLK to GCLK arcs. OpenSTA disables those arcs while ``scan_en`` is
+held at 1, so every gated clock would stop at its gate in ``shift``, whereas sign-off
+times without the condition. ``scripts/handoff_liberty.sh`` writes these copies into
+``build/handoff/kit``, and every plain SDC must be read with them.
 
 ``make signoff`` rebuilds both levels from RTL to GDS, the ECO stages included, writes
 the views, runs the whole sign-off run of the partition and then of the tile, and runs
-the project's own checks: rules report, implementation targets, flat timing, scan
-shift of both levels, scan port proof, the tile's own drop check and the four-state
-reset simulation. It ends with a line ``N passed, N failed``. On the clean build it
-took 8,186 s (5,182 s of it for both levels and the views) while other runs shared the
-15 cores. The tile is signed off by a run that ends with ``SIGNOFF PASS`` at every level and
-passes those checks.
+the project's own checks: plain SDC against sign-off's slack, rules report,
+implementation targets, flat timing, scan shift of both levels, scan port proof, the
+tile's own drop check and the four-state reset simulation. It ends with a line
+``N passed, N failed`` and its time. In the release build it took 3,147 s, 598 s of
+them for the stages it redid and the views, since the stages through the
+threshold-voltage ECO were kept. The tile is signed off by a run that ends with
+``SIGNOFF PASS`` at every level and passes those checks.

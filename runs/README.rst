@@ -46,6 +46,13 @@ b8f6d75  tile       8           routed, sign-off       +14.83     0          +0.
 dbc3c73  tile       8           clock tree, repaired   +2.49      0          +7.42      n/a       n/a
 dbc3c73  tile       8           global route           -1.07      n.a.       +8.09      0         n/a
 dbc3c73  tile       8           routed, sign-off       +6.20      0          +3.01      0         0     17,875     3,369
+1f3cf14  partition  8           clock tree, repaired   -22.68     -132.69    +6.97      n/a       n/a
+1f3cf14  partition  8           global route           -1.91      -1.91      +8.04      0         n/a
+1f3cf14  partition  8           routed, sign-off       +7.83      0          +3.86      0         0     36,779     5,930
+1f3cf14  tile       8           clock tree, repaired   +0.63      0          +8.02      n/a       n/a
+1f3cf14  tile       8           global route           +0.85      0          +4.40      0         n/a
+1f3cf14  tile       8           routed, sign-off       +9.31      0          -5.67      0         0
+8509ab9  tile       8           routed, sign-off       +9.30      0          +0.93      0         0     18,382     3,403
 =======  =========  ==========  =====================  =========  =========  =========  ========  ====  =========  ======================
 
 The 88859ce lines are the first pass through the clock tree and routing
@@ -94,6 +101,10 @@ partition-abstract` at commit 6984e33 and `make tile-route` at commit dbc3c73 on
 fifth pass's partition views. Their routed lines are from the whole sign-off runs, with
 hold at its worst corner (FF at both levels).
 
+The 1f3cf14 and 8509ab9 lines are the sixth pass (runs/routing.rst): the first clean
+build, and the release build, whose partition is the first build's. The 8509ab9 tile's
+routed line has one open net (scan_in[8]).
+
 Records:
 
 - num_queues.rst: the cell counts of the first syntheses and the choice of NUM_QUEUES
@@ -103,3 +114,6 @@ Records:
 - routing.rst: the passes of both levels from placement to GDS, the power grids, the
   ECO stages, and the sign-off runs on them
 - own_scripts.rst: the project's own checks
+- repeatability.rst: stages and builds run twice, and their hashes
+- worst_paths.rst: the worst path of each level, mode and check in the release build
+- release.rst: the verdicts of release 1.0
