@@ -119,8 +119,14 @@ lists what it holds. Its verdicts, word for word from the runs (runs/release.rst
   clocks``
 - the tile's whole run: ``SIGNOFF FAIL tile (not signed off): 24 passed; failed:
   routing, lvs, parasitics; open: levels``
-- `signoff run --release` on each level: see runs/release.rst. With items open neither
-  can pass the release bars.
+- `signoff run --release` on the partition: ``SIGNOFF FAIL partition (not signed off):
+  27 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels,
+  faults``
+- `signoff run --release` on the tile: ``SIGNOFF FAIL tile (not signed off): 23 passed;
+  failed: routing, ir, lvs, parasitics, levels, record; not applicable: lock, frozen,
+  antenna, rebuilt, faults``. Its record check fails because runs/signoff.csv holds the
+  tile's whole run of the same build, which counted the partitions at no power
+  (power_mw 18.214 recorded, 227.11 measured).
 
 The release is therefore not signed off. The first clean `make signoff`, on commit
 1f3cf14 from an empty build folder, took 7,611 s and ended with the partition failing
