@@ -140,8 +140,8 @@ vectors match their generator, runs the four-state reset simulation, runs the
 sign-off command's lock, design, bench, coverage and mutant checks at both levels,
 takes the partition through global placement with the flow's own checks, and runs
 the sign-off command's early checks at both levels. It ends with a line
-`N passed, N failed`. On a clean clone of commit 1f3cf14, with an empty HOME, it
-passed in 587 s (5 steps) on a 15-core machine, most of it in the early check of the
+`N passed, N failed`. On a clean clone of commit d243260, with an empty HOME, it
+passed in 837 s (5 steps) on a 15-core machine, most of it in the early check of the
 tile, which needs the partition's placed abstract and the tile's synthesis. The early
 check takes that abstract from the placed partition (ABSTRACT_SOURCE=placed), so CI
 never routes.
