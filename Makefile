@@ -138,6 +138,7 @@ $(BUILD)/%/placed.stamp: $(BUILD)/%/repair.stamp FORCE
 # level's netlist, DEF and SPEF
 # The tile's tree step is a script of its own, which its hash includes
 CTS_INPUTS_tile := flow/clock_tile.tcl
+CTS_INPUTS_partition := flow/clock_leaves.tcl
 $(BUILD)/%/cts.stamp: $(BUILD)/%/placed.stamp FORCE
 	$(call stage,flow/cts.tcl $(CTS_INPUTS_$*) $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/placed.odb,$(BUILD)/$*/cts.odb,\
 	  $(OPENROAD_STAGE) flow/cts.tcl $(QUIET))

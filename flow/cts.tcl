@@ -31,7 +31,13 @@ set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 if {$level eq "tile"} {
   source flow/clock_tile.tcl
 } else {
-  clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $buffers -sink_clustering_enable
+  # Clusters of at most 25 um: with the builder's own choice of 50 um, one leaf net of the
+  # notification staging registers reached a flop 40 um from its buffer, whose clock pin
+  # then read 69 ps of slew at TT against the 60 ps limit.
+  clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $buffers -sink_clustering_enable \
+    -sink_clustering_size 10 -sink_clustering_max_diameter 25
+  source flow/clock_leaves.tcl
+  move_far_leaf_drivers $block
 }
 
 # Each SRAM gets a clock buffer of its own beside its clock pins, driven from the register
