@@ -168,3 +168,65 @@ proc split_leaf {block net driver dx dy} {
   puts [format "Clock leaf: %s split, %d of its %d register pins moved to %s" \
     [$net getName] [llength $far] [llength $pins] $name]
 }
+
+# Registers one level above their neighbours. With clusters of at most 25 um the builder
+# hung one port register (cn_data[237]) of the notification source's beat clock on the
+# branch net that feeds fifteen leaf buffers, so it was clocked a leaf buffer's delay
+# before the others: sign-off's port skew read 48.5 ps at SS against 47.15 ps. A register
+# on a clock net that also drives buffers of the tree moves to the output net of the
+# nearest of those buffers whose own loads are registers, one level further down.
+proc level_mixed_registers {block} {
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set registers {}
+    set leaf_buffers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match *DF* $master]} {
+        lappend registers $iterm
+      } elseif {[string match BUF* $master] && ![string match clkload* [$inst getName]]} {
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$output getNet] getITerms] {
+          if {![$load isOutputSignal] && [string match *DF* [[[$load getInst] getMaster] getName]]} {
+            lappend leaf_buffers $inst
+            break
+          }
+        }
+      }
+    }
+    if {![llength $registers] || ![llength $leaf_buffers]} {
+      continue
+    }
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found x y
+      set best ""
+      set best_distance -1
+      foreach buffer $leaf_buffers {
+        lassign [[$buffer findITerm Y] getAvgXY] found bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $buffer
+          set best_distance $distance
+        }
+      }
+      set target [[$best findITerm Y] getNet]
+      $iterm disconnect
+      $iterm connect $target
+      incr moved
+      puts [format "Clock leaf: %s moved from %s to %s, %.1f um from its driver" \
+        [[$iterm getInst] getName] [$net getName] [$target getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    }
+  }
+  puts "Clock leaf: $moved registers moved one level down"
+}

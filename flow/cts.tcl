@@ -38,6 +38,7 @@ if {$level eq "tile"} {
     -sink_clustering_size 10 -sink_clustering_max_diameter 25
   source flow/clock_leaves.tcl
   move_far_leaf_drivers $block
+  level_mixed_registers $block
 }
 
 # Each SRAM gets a clock buffer of its own beside its clock pins, driven from the register

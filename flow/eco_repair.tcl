@@ -236,10 +236,24 @@ if {$port_check} {
       -max_buffer_percent 40} message]} {
     puts "Port hold repair stopped: $message"
   }
+  unset_path_exceptions -hold -from $register_clocks
+
+  # Paths launched in the partitions. Flat timing across the hierarchy
+  # (scripts/flat_timing.tcl) read their hold at the fast corner up to 6 ps worse than the
+  # tile on the partition's abstract (sixth pass: -5.96 ps from u_part3's cn_data[26]
+  # into bus_rdata[96]), so they are mended to a 12 ps margin here.
+  set input_ports [all_inputs]
+  set_false_path -hold -from $register_clocks
+  set_false_path -hold -from $input_ports
+  if {[catch {repair_timing -hold -hold_margin 12 -setup_margin $setup_margin \
+      -max_buffer_percent 40} message]} {
+    puts "Partition output hold repair stopped: $message"
+  }
+  unset_path_exceptions -hold -from $register_clocks
+  unset_path_exceptions -hold -from $input_ports
   foreach net $port_nets {
     $net setDoNotTouch 0
   }
-  unset_path_exceptions -hold -from $register_clocks
 }
 
 # New and resized cells

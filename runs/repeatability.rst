@@ -64,3 +64,19 @@ tile       DEF of groute.odb                     a6dd735791345dcfdcd46bba1b54916
 =========  ====================================  ================================================================
 
 The tile's detailed routing and the stages after it were not compared.
+
+Seventh pass: the new clock-tree stage
+--------------------------------------
+
+Commit 2cad70b changes the partition's clock-tree stage (clusters of at most 25 um, and
+flow/clock_leaves.tcl). The stage ran once in a folder seeded with the sixth pass's
+placed partition (the DEF of its placed.odb has the SHA-256 dd30e262... of the table
+above) and once in the clean build of commit 2cad70b from an empty folder, whose placed
+stage, rebuilt from synthesis, wrote the same DEF (dd30e262...). Both wrote the same
+clock-tree database:
+
+=========  ===========================  ================================================================
+Level      File                         SHA-256, the same in both runs
+=========  ===========================  ================================================================
+partition  DEF of cts.odb               024ae5693714f1c07eb3581fe24fa4af031a6e41302ea56e3447f75d419b2c69
+=========  ===========================  ================================================================
