@@ -242,14 +242,17 @@ if {$port_check} {
   # (scripts/flat_timing.tcl) read their hold at the fast corner up to 6 ps worse than the
   # tile on the partition's abstract (sixth pass: -5.96 ps from u_part3's cn_data[26]
   # into bus_rdata[96]), so they are mended to a 12 ps margin here.
+  # The top's own registers and SRAMs; the partitions' clock pins, which all_registers
+  # also lists, stay timed
+  set top_clocks [register_clock_pins]
   set input_ports [all_inputs]
-  set_false_path -hold -from $register_clocks
+  set_false_path -hold -from $top_clocks
   set_false_path -hold -from $input_ports
   if {[catch {repair_timing -hold -hold_margin 12 -setup_margin $setup_margin \
       -max_buffer_percent 40} message]} {
     puts "Partition output hold repair stopped: $message"
   }
-  unset_path_exceptions -hold -from $register_clocks
+  unset_path_exceptions -hold -from $top_clocks
   unset_path_exceptions -hold -from $input_ports
   foreach net $port_nets {
     $net setDoNotTouch 0
