@@ -214,6 +214,53 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_m
   puts "Hold repair stopped: $message"
 }
 
+# Hold buffers in front of the endpoints of paths from FROM whose hold slack at the fast
+# corner is under MARGIN ps, in up to three rounds: a buffer each round, at the endpoint's
+# pin. An endpoint on a port's own net is left as it is, and so is one whose setup slack
+# is under 40 ps, about the buffer's delay at the slow corner with the setup margin
+# (with no such guard, a buffer in front of u_fifo.count[3], which ntf_ready reaches,
+# took its setup to -20 ps in a trial on the sixth pass's tile).
+set ::hold_end_index 0
+proc mend_hold_ends {from margin label} {
+  set fast_scenes [sta::find_scenes fast]
+  for {set round 1} {$round <= 3} {incr round} {
+    # The path ends go stale once timing is asked again, so the pins are taken first
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min -from $from -scenes $fast_scenes \
+        -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+      lappend ends [list [$path_end pin] [expr {[$path_end slack] * 1e12}]]
+    }
+    set pins {}
+    foreach end $ends {
+      lassign $end pin slack
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      set setup [get_property $pin slack_max]
+      if {[llength [$net getBTerms]]} {
+        puts [format "ECO, %s paths: %s is on a port's own net and keeps its hold of %.1f ps" \
+          $label [get_full_name $pin] $slack]
+      } elseif {$setup < 40} {
+        puts [format "ECO, %s paths: %s keeps its hold of %.1f ps, its setup slack being %.1f ps" \
+          $label [get_full_name $pin] $slack $setup]
+      } else {
+        lappend pins [list $pin $slack]
+      }
+    }
+    if {![llength $pins]} {
+      break
+    }
+    foreach item $pins {
+      lassign $item pin slack
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      puts [format "ECO, %s paths: hold %.1f ps at %s, round %d: a buffer in front of it" \
+        $label $slack [get_full_name $pin] $round]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_hold_end_$::hold_end_index -net_name eco_hold_end_net_$::hold_end_index
+      incr ::hold_end_index
+    }
+  }
+}
+
 # The flow times every corner against one port reference register, while sign-off takes
 # the register nearest each corner's own mean. At the tile's fast corner that moved
 # rst_core_n's hold by about 10 ps (sixth pass), so paths from the ports are mended to a
@@ -238,22 +285,30 @@ if {$port_check} {
   }
   unset_path_exceptions -hold -from $register_clocks
 
+  # The resizer puts a port path's hold buffers on the port's own net, which is held
+  # here, and then mends nothing: on the sixth pass's tile it inserted no buffer for the
+  # paths that it left under the margin. Each endpoint of a port path under the margin at
+  # the fast corner gets a buffer in front of its pin instead. scan_en is left out, since
+  # sign-off holds it constant in both modes.
+  set data_ports {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk_core clk_ring scan_en}} {
+      lappend data_ports $port
+    }
+  }
+  mend_hold_ends $data_ports 20 port
+
   # Paths launched in the partitions. Flat timing across the hierarchy
   # (scripts/flat_timing.tcl) read their hold at the fast corner up to 6 ps worse than the
   # tile on the partition's abstract (sixth pass: -5.96 ps from u_part3's cn_data[26]
-  # into bus_rdata[96]), so they are mended to a 12 ps margin here.
-  # The top's own registers and SRAMs; the partitions' clock pins, which all_registers
-  # also lists, stay timed
-  set top_clocks [register_clock_pins]
-  set input_ports [all_inputs]
-  set_false_path -hold -from $top_clocks
-  set_false_path -hold -from $input_ports
-  if {[catch {repair_timing -hold -hold_margin 12 -setup_margin $setup_margin \
-      -max_buffer_percent 40} message]} {
-    puts "Partition output hold repair stopped: $message"
+  # into bus_rdata[96]), so they are mended to a 12 ps margin in the same way.
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $macro_masters} {
+      lappend partitions [$inst getName]
+    }
   }
-  unset_path_exceptions -hold -from $top_clocks
-  unset_path_exceptions -hold -from $input_ports
+  mend_hold_ends [get_cells $partitions] 12 partition
   foreach net $port_nets {
     $net setDoNotTouch 0
   }
