@@ -36,17 +36,28 @@ set hold_options [expr {$level eq "tile" ? {} : {-allow_setup_violations}}]
 # Repair on global-route parasitics; the router follows the moved and new cells. The
 # rerouted clock nets move arrivals by up to 25 ps, so a second round repairs what the
 # first one's routes left.
+# The incremental router can stop a repair with GRT-0228 (an edge's usage read 65535,
+# below zero, in the tile's first round of the seventh pass). What the repair did until
+# then stays, the round goes on, and the nets are routed again from scratch where the
+# incremental session cannot be closed.
 for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
-  repair_design {*}$max_wire_length {*}$slew_margin
-  repair_timing -setup -repair_tns 100
+  if {[catch {
+    repair_design {*}$max_wire_length {*}$slew_margin
+    repair_timing -setup -repair_tns 100
+  } message]} {
+    puts "Repair round $round stopped: $message"
+  }
   # Hold repair can run out of buffers where the tree is badly skewed (RSZ-0060). The
   # stage then goes on with what was inserted, and the reports show what is left.
   if {[catch {repair_timing -hold -hold_margin 8 {*}$hold_options -max_buffer_percent 40} message]} {
     puts "Hold repair stopped: $message"
   }
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/groute_congestion_final.rpt
+  if {[catch {global_route -end_incremental -congestion_report_file $reports/groute_congestion_final.rpt} message]} {
+    puts "Incremental global route of round $round stopped: $message; routing all nets again"
+    global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion_final.rpt
+  }
   estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min
