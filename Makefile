@@ -167,8 +167,12 @@ $(BUILD)/%/eco_vt.stamp: $(BUILD)/%/eco.stamp FORCE
 $(BUILD)/%/eco_hold.stamp: $(BUILD)/%/eco_vt.stamp FORCE
 	$(call stage,flow/eco_repair.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/eco_vt.odb,$(BUILD)/$*/eco_hold.odb,\
 	  ECO_MODE=hold $(OPENROAD_STAGE) flow/eco_repair.tcl $(QUIET))
-$(BUILD)/%/final.stamp: $(BUILD)/%/eco_hold.stamp FORCE
-	$(call stage,flow/final.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/eco_hold.odb,$(BUILD)/$*/final.odb,\
+# The nets in the hold ECO's last routing markers, if any, routed again
+$(BUILD)/%/eco_clean.stamp: $(BUILD)/%/eco_hold.stamp FORCE
+	$(call stage,flow/eco_clean.tcl $(TCL_FLOW) $(BUILD)/$*/eco_hold.odb,$(BUILD)/$*/eco_clean.odb,\
+	  $(OPENROAD_STAGE) flow/eco_clean.tcl $(QUIET))
+$(BUILD)/%/final.stamp: $(BUILD)/%/eco_clean.stamp FORCE
+	$(call stage,flow/final.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/eco_clean.odb,$(BUILD)/$*/final.odb,\
 	  $(OPENROAD_STAGE) flow/final.tcl $(QUIET))
 
 # GDS: the DEF streamed by KLayout with the platform's layer map, merged with the cells'
@@ -210,7 +214,7 @@ $(BUILD)/%/checks.stamp: $(BUILD)/%/$(CHECK_STAGE).stamp FORCE
 
 # Targets by level and stage
 STAGES := synth floorplan macros pins taps pdn tracks scan place_initial stitched gplace repair placed \
-  cts groute routed eco eco_vt eco_hold final gds
+  cts groute routed eco eco_vt eco_hold eco_clean final gds
 $(foreach level,partition tile,$(foreach stage,$(STAGES),\
   $(eval .PHONY: $(level)-$(stage))$(eval $(level)-$(stage): $(BUILD)/$(level)/$(stage).stamp)))
 .PHONY: partition-eco-repair tile-eco-repair

@@ -301,14 +301,16 @@ if {$port_check} {
   # Paths launched in the partitions. Flat timing across the hierarchy
   # (scripts/flat_timing.tcl) read their hold at the fast corner up to 6 ps worse than the
   # tile on the partition's abstract (sixth pass: -5.96 ps from u_part3's cn_data[26]
-  # into bus_rdata[96]), so they are mended to a 12 ps margin in the same way.
+  # into bus_rdata[96]), so they are mended to a 6 ps margin in the same way. A 12 ps
+  # margin put 217 buffers in front of the bus_rdata and chain_data registers on the
+  # seventh pass, and the ECO's detailed route then went from 14 to 121 violations.
   set partitions {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $macro_masters} {
       lappend partitions [$inst getName]
     }
   }
-  mend_hold_ends [get_cells $partitions] 12 partition
+  mend_hold_ends [get_cells $partitions] 6 partition
   foreach net $port_nets {
     $net setDoNotTouch 0
   }

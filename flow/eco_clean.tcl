@@ -1,0 +1,61 @@
+# Nets in the last routing markers of the hold ECO, routed again
+source flow/kit.tcl
+
+set ::clock_tree_built 1
+open_stage $build_dir/eco_hold.odb
+source flow/rules.tcl
+set block [ord::get_db_block]
+set reports $build_dir/reports
+
+# Signal nets named in the router's markers
+proc marker_nets {path} {
+  global block
+  set names {}
+  # A stage with nothing to repair writes no report
+  if {![file exists $path]} {
+    return $names
+  }
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source $sources {
+      regsub {^net:} $source {} name
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && $name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  close $file
+  return $names
+}
+
+set markers $reports/eco_hold_drc.rpt
+set names [marker_nets $markers]
+if {![llength $names]} {
+  puts "ECO clean: no marker, the routed database is kept as it is"
+  save_stage eco_clean
+  exit
+}
+
+# Up to three rounds: the wires of every net in a marker go, and the router joins them
+# again on the guides that the ECO's global route left
+for {set round 1} {$round <= 3 && [llength $names]} {incr round} {
+  puts "ECO clean, round $round: [llength $names] nets routed again"
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set markers $reports/eco_clean_drc_$round.rpt
+  detailed_route -output_drc $markers -verbose 1
+  set names [marker_nets $markers]
+}
+set file [open $markers]
+puts "ECO clean: [regexp -all {violation type} [read $file]] routing violations"
+close $file
+global_connect
+save_stage eco_clean
