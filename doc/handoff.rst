@@ -8,10 +8,11 @@ in the interface document (Jerboa-CP interface), and the tile's place in the swi
 the integration notes (Jerboa-CP integration notes). These notes give the physical and
 timing data that the chip needs.
 
-Neither level is signed off in the release build. The partition passes every sign-off
-check but its clock slew, where three flop clock pins are over the limit. The tile is
-routed to GDS on the partition's views and fails sign-off on one port net,
-``scan_in[8]``, that was left without wire. The open items are listed at the end.
+The tile is not signed off in the release build. The partition passes its whole
+sign-off run, but the rules report still finds clock trunks off their layers at both
+levels. The tile is routed to GDS on the partition's views and fails sign-off on three
+nets that the hold ECO and its clean-up route left open, and on hold at the fast and
+typical corners. The open items are listed at the end.
 
 Runs
 ----
@@ -27,28 +28,25 @@ name the document section that sets them instead.
    * - Run
      - Made by
    * - release build
-     - ``make signoff`` on a clean clone of commit e10ecf0, brought forward to 8509ab9
-       while it ran (the two differ only in ``signoff/pending``), 12 threads a stage.
-       Its build folder started as a copy of the first clean build's stages. Both levels kept every stage through the threshold-voltage ECO by content
-       hash and ran the hold ECO again. The partition's hold ECO found nothing to repair,
-       so its database, GDS and views are those of the first clean build (the same
-       SHA-256 of ``final.def``). The tile was built anew from the hold ECO on.
+     - ``make signoff`` on a clean clone of commit f1d6897 from an empty build folder,
+       12 threads a stage, which stopped in the tile's global route on an error of the
+       incremental router (GRT-0228). A second clean clone, of commit 4ee95f5, started
+       from a copy of that build folder; its ``make signoff`` was stopped in the tile's
+       hold ECO, the clone was moved to dc8d105, and ``make signoff`` ran again in that
+       clone and folder.
+       Every partition stage was kept by content hash or wrote a byte-identical file
+       (``groute.odb``, ``final.odb``, ``final.def``), and the tile ran again from its
+       global route (Routing of both levels, Seventh pass).
    * - release partition sign-off
-     - whole sign-off run on the release build's partition, in the same build folder
-       but outside ``make signoff``, whose own partition step stopped after 1 s because
-       the output folder held files that sign-off had not written.
-       ``SIGNOFF OPEN partition``, open only on clocks.
+     - whole sign-off run with ``--record`` on the release build's partition, in
+       ``make signoff``. ``SIGNOFF PASS partition``.
    * - release tile sign-off
      - whole sign-off run with ``--record`` on the release build's tile, in
-       ``make signoff``. ``SIGNOFF FAIL tile``, failed on routing, lvs and parasitics,
-       open on levels. It ran before the partition's report existed, so its power and
-       drop count the partitions at no power (see Open items).
+       ``make signoff`` after the partition's run. ``SIGNOFF FAIL tile``, failed on
+       routing, lvs, parasitics and slack, open on ir. Its power and drop count each
+       partition at the power of the partition's own run.
    * - release own checks
-     - the project's own checks in ``make signoff`` on the release build
-   * - first clean build
-     - ``make signoff`` on a clean clone of commit 1f3cf14 from an empty build folder,
-       12 threads a stage, with its whole sign-off runs of both levels
-       (Routing of both levels, Sixth pass, first build)
+     - the project's own checks in the same ``make signoff`` on the release build
 
 Timing on paths through the SRAMs rests on the kit's typical-only SRAM views, with 10%
 derates each way, and power and drop rest on the stated macro power, so those figures
@@ -63,12 +61,12 @@ Both levels have a core 1.080 um inside the die on every side (release build).
 =========  =========================  ====================================  ===================
 Level      Die (um)                   Contents                              Run
 =========  =========================  ====================================  ===================
-partition  203.904 x 77.760           36,779 cells, four                    release build,
+partition  203.904 x 77.760           36,219 cells, four                    release build,
            (15,856 um2)               ``fakeregfile_128x64`` and one        release own checks
                                       ``fakeram7_64x256``
-tile       247.104 x 347.760          four partitions, 18,382 cells of the  release build,
+tile       247.104 x 347.760          four partitions, 18,207 cells of the  release build,
            (85,933 um2, 1.407:1)      top and two ``fakeram_256x64``,       release own checks
-                                      165,498 cells in all
+                                      163,083 cells in all
 =========  =========================  ====================================  ===================
 
 The die outlines are the ceilings locked at RTL freeze (Jerboa-CP specification,
@@ -102,13 +100,13 @@ release tile sign-off):
 =====  =========  =======
 Layer  Partition  Tile
 =====  =========  =======
-M2     46,312     30,193
-M3     82,861     97,099
-M4     80,262     51,068
-M5     24,123     61,183
-M6     46,897     14,803
-M7     0          20,927
-All    280,456    275,273
+M2     46,078     30,265
+M3     82,469     97,749
+M4     80,427     50,951
+M5     24,246     61,658
+M6     46,837     14,427
+M7     0          19,521
+All    280,056    274,570
 =====  =========  =======
 
 Pins
@@ -268,21 +266,17 @@ Power), 16 mW a partition, 8 mW at the top and 72 mW for the tile.
 =======================  ===================  ===============================  ==========================
 Result                   Partition            Tile                             Run
 =======================  ===================  ===============================  ==========================
-power, TT, workload      52.22 mW             18.21 mW, the top alone, since   release partition and tile
-                                              the partitions were left out     sign-off
-                                              (see Open items)
-static drop, VDD         0.945% (6.61 mV)     1.04% on the top's current       release partition and tile
-                                              only (open)                      sign-off
-static drop, VSS         0.876%               1.16% on the top's current       release partition and tile
-                                              only (open)                      sign-off
-static drop with the                          2.41% VDD at u_part3's           first clean build
-partitions' current                           terminals, 3.48% VSS at
-                                              u_part0's (open)
-tile's own drop check                         227 mW, each partition at        release own checks
-                                              52.22 mW; top's cells 1.070%
-                                              on VDD and 1.185% on VSS; the
+power, TT, workload      51.67 mW             224.89 mW, with each partition   release partition and tile
+                                              at the 51.67 mW of its own run   sign-off
+static drop, VDD         0.945% (6.61 mV)     2.388% (16.7 mV) at u_part3      release partition and tile
+                                              (open)                           sign-off
+static drop, VSS         0.873% (6.11 mV)     3.4457% (24.1 mV) at u_part0     release partition and tile
+                                              (open)                           sign-off
+tile's own drop check                         225 mW, each partition at        release own checks
+                                              51.67 mW. Top's cells 1.026%
+                                              on VDD and 1.146% on VSS, the
                                               partitions' strap crossings
-                                              0.381% and 1.033%
+                                              0.377% and 1.022%
 =======================  ===================  ===============================  ==========================
 
 The tile's own drop check spreads each partition's current over the crossings of its
@@ -313,8 +307,8 @@ FF      0.77 V    0 C          setup and hold
 Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock in both modes. The
 derates are 5% each way on every cell and net, and 10% each way on the SRAM cells,
 whose views are typical only. Sign-off extracts each corner with one set of RC rules,
-so the wire capacitance is the same at all three, 46.82 pF in the partition (release
-partition sign-off) and 49.46 pF at the tile (release tile sign-off).
+so the wire capacitance is the same at all three, 46.64 pF in the partition (release
+partition sign-off) and 49.30 pF at the tile (release tile sign-off).
 
 Port budgets
 ------------
@@ -446,7 +440,7 @@ Chain   Clock       Path                                    Flops   Output
 The tile holds 39,958 scan flops in its 9 chains. In the partition chain 0 holds 1,079
 flops (inverted) and chains 1 to 7 hold 1,080 each (not inverted), 8,639 in all, so by
 difference the top segments hold 640 flops on chain 0 and 641 on the others. In
-``shift`` the tile's worst setup slack is +272.3 ps at SS and its hold slack is that of
+``shift`` the tile's worst setup slack is +298.9 ps at SS and its hold slack is that of
 ``func`` (release tile sign-off).
 
 Clock insertion delay and skew at the ports
@@ -460,16 +454,16 @@ clk_core, 400 ps on clk_ring).
 =========  ==========  ==============  =======  =======  =======  =============  ==========================
 Level      Clock       Port registers  SS (ps)  TT (ps)  FF (ps)  Port skew SS   Run
 =========  ==========  ==============  =======  =======  =======  =============  ==========================
-partition  clk_core    830             281.2    207.8    167.1    32.6 ps        release partition sign-off
-tile       clk_core    279             586.6    434.9    346.7    38.5 ps        release tile sign-off
-tile       clk_ring    21              132.7    99.7     80.9     15.1 ps        release tile sign-off
+partition  clk_core    830             298.9    222.9    181.0    29.1 ps        release partition sign-off
+tile       clk_core    279             608.1    449.7    357.8    32.5 ps        release tile sign-off
+tile       clk_ring    21              132.0    99.7     81.5     15.5 ps        release tile sign-off
 =========  ==========  ==============  =======  =======  =======  =============  ==========================
 
-Port skew at TT and FF is 24.4 and 20.0 ps in the partition, 40.8 and 41.6 ps on the
-tile's clk_core, and 12.9 and 11.6 ps on its clk_ring. The worst register clock slew at
-TT is 69.0 ps in the partition, where 3 of its 8,639 flop clock pins are over the 60 ps
-limit (see Open items), and 47.5 ps at the tile. The whole tree's skew is 70.4 ps in the
-partition and 53.8 ps at the tile (release partition sign-off, release tile sign-off).
+Port skew at TT and FF is 24.2 and 22.3 ps in the partition, 33.0 and 33.3 ps on the
+tile's clk_core, and 13.5 and 12.4 ps on its clk_ring. The worst register clock slew at
+TT is 34.7 ps in the partition and 49.6 ps at the tile, so no flop clock pin is over the
+60 ps limit. The whole tree's skew is 75.8 ps in the partition and 47.0 ps at the tile
+(release partition sign-off, release tile sign-off).
 
 Sign-off state
 --------------
@@ -477,18 +471,26 @@ Sign-off state
 ==========================  ============================  ============================  ============================
 Figure                      Partition                     Tile                          Run
 ==========================  ============================  ============================  ============================
-setup slack, worst          +7.83 ps at SS                +9.30 ps at SS                release partition and tile
+setup slack, worst          +4.74 ps at SS                +8.87 ps at SS                release partition and tile
                                                                                         sign-off
-hold slack, worst           +3.86 ps at FF                +0.93 ps at FF                release partition and tile
+hold slack, worst           +0.18 ps at FF                -7.645 ps at FF (open)        release partition and tile
                                                                                         sign-off
-flat across the hierarchy                                 SS setup +9.3 ps, hold +4.8   release own checks
-                                                          ps; FF setup +191.7 ps,
-                                                          hold -6.0 ps (open)
-verdict                     ``SIGNOFF OPEN partition      ``SIGNOFF FAIL tile (not      release partition and tile
-                            (not signed off): 26          signed off): 24 passed;       sign-off
-                            passed; open: clocks``        failed: routing, lvs,
-                                                          parasitics; open: levels``
+flat across the hierarchy                                 setup +4.7 ps and hold        release own checks
+                                                          -19.4 ps at SS, setup
+                                                          +193.0 ps and hold -13.5 ps
+                                                          at FF (open)
+plain SDC against sign-off  4 of 4 cases equal            4 of 4 cases equal            release own checks
+verdict                     ``SIGNOFF PASS partition: 27  ``SIGNOFF FAIL tile (not      release partition and tile
+                            passed; not applicable:       signed off): 23 passed;       sign-off
+                            lock, frozen, antenna,        failed: routing, lvs,
+                            rebuilt, levels, faults,      parasitics, slack; open: ir;
+                            record``                      not applicable: lock,
+                                                          frozen, antenna, rebuilt,
+                                                          faults, record``
 ==========================  ============================  ============================  ============================
+
+Each plain SDC case (setup at SS and hold at FF, in each mode) gave the same slack as
+sign-off to within 0.001 ps, against a tolerance of 1.0 ps.
 
 Open items
 ----------
@@ -503,47 +505,47 @@ open:
    * - Item
      - Figure
      - Run
-   * - clock slew in the partition (sign-off's clocks check, listed as not met)
-     - 69.0 ps at TT (limit 60 ps) on 3 of the 8,639 flop clock pins, worst
-       ``u_ntf_unit.u_source.staging_high[85]``. The tile's levels check stays open
-       because the partition is not signed off.
-     - release partition sign-off, release tile sign-off
-   * - ``scan_in[8]`` without wire at the tile (routing, lvs and parasitics fail)
-     - 1 of 21,079 signal nets open. The net has no wire between the port and
-       ``hold3707``, the buffer that the hold ECO placed on it, so the port's pin does
-       not reach ``hold3707/A`` and the net has no parasitics at any corner.
-     - release tile sign-off, release build
-   * - static IR drop at the tile in sign-off
-     - Sign-off ran before the partition's report existed and left the partitions'
-       power out (18.21 mW in all), so its 1.04% on VDD and 1.16% on VSS cover the
-       top's current only. The first clean build's tile sign-off, with each partition
-       at 52.22 mW, read 2.41% on VDD and 3.48% on VSS (limit 1.5%) at the
-       partitions' supply terminals, where the solver joins each partition's whole
-       current to the middles of its 201.7 um M6 straps. This stays open as a fault of the tool. ``scripts/tile_ir.tcl``, which
+   * - three open nets at the tile (routing, lvs and parasitics fail)
+     - 3 of 20,910 signal nets open, left by the hold ECO and its clean-up route. In
+       ``_05458_`` the pin ``eco_hold_end_103525/A`` does not reach ``_17924_/Y``, in
+       ``_06137_`` the pin ``_12685_/A1`` does not reach ``_12683_/A1``, and in
+       ``net2839`` the pin ``hold2849/Y`` does not reach ``hold3512/A``. The three nets
+       have no or partial parasitics at every corner.
+     - release tile sign-off
+   * - hold at the tile (slack fails)
+     - -7.645 ps at FF from ``ntf_ready`` into ``u_builder.room_used[0]``, where 8 of
+       12,488 endpoints miss by 33.67 ps in all, and -0.657 ps at TT from
+       ``u_part0/cn_data[250]`` into ``chain_data[250]``, the one endpoint that misses
+       there. Both modes read the same, and hold at SS passes (+3.05 ps).
+     - release tile sign-off
+   * - static IR drop at the tile in sign-off (ir, open as a fault of the tool)
+     - 2.388% on VDD at ``u_part3`` and 3.4457% on VSS at ``u_part0`` (limit 1.5%),
+       with each partition at 51.67 mW. Both worst points lie at x = 108.864 um, the
+       middle of the partitions' 201.7 um M6 straps. The solver joins each partition's
+       whole current there, so the straps' own resistance, which the partition's own
+       run signs off, is charged to the top. ``scripts/tile_ir.tcl``, which
        spreads that current over the straps' crossings with the top's M7, stands in
-       and passes with 1.070% and 1.185% at the top's cells.
-     - release tile sign-off, first clean build, release own checks
+       and passes with 1.026% and 1.146% at the top's cells.
+     - release tile sign-off, release own checks
    * - clock trunks off their layers (rules report)
-     - Partition: 54 of 322 trunk nets, 40.16 um off M5 and M6, worst 5.41 um
-       (``delaynet_26_clk_core``), 2 of them feeding clock gates. Tile: 28 of 159
-       nets, 24.42 um off M6 and M7, worst 3.76 um.
+     - Partition: 60 of 318 trunk nets, 40.20 um off M5 and M6, worst 2.92 um
+       (``clknet_0_u_ntf_unit.u_entries.g_entry[23].result_clock``), 3 of them feeding
+       clock gates. Tile: 28 of 160 nets, 19.57 um off M6 and M7, worst 2.54 um
+       (``clknet_1_1__leaf_u_band2.u_stage.clk_beat``), 1 of them feeding clock gates.
      - release own checks
-   * - flat timing at FF
-     - hold -6.0 ps (TNS -50.7 ps), worst from ``u_part3/cn_data[26]`` into the top's
-       ``bus_rdata[96]`` register, with other partition outputs into ``bus_rdata``
-       and ``ntf_ready`` into ``u_fifo.count`` (-3.89 ps) behind it. The slow corner
-       passes.
+   * - flat timing, hold at both corners
+     - At SS, hold -19.4 ps (TNS -1,916.7 ps), worst from ``u_part0/cn_data[250]`` into
+       the top's ``chain_data[250]`` register, with ``u_part2``'s ``cn_data`` outputs
+       into ``chain_data`` behind it. At FF, hold -13.5 ps (TNS -918.9 ps), worst from
+       ``ntf_ready`` into ``u_builder.room_used[0]``, with ``ntf_ready`` into
+       ``u_fifo`` behind it. Setup passes at both corners.
      - release own checks
-   * - plain SDC against sign-off (own-sdc)
-     - 4 passed, 4 failed. The tile's four cases matched sign-off within 0.001 ps.
-       The partition's four could not run, since its sign-off report did not exist yet.
-     - release own checks
-   * - ``make signoff`` from a clean clone
-     - 3,147 s, ending ``7 passed, 5 failed``. The failed steps are the partition's
-       sign-off (stopped at once, see Runs), the tile's sign-off, own-sdc, own-rules
-       and own-flat. The own checks of scan
-       shift at both levels, scan ports, implementation targets, the tile's drop and
-       the four-state reset passed.
+   * - ``make signoff`` on the release build
+     - The run at commit dc8d105 took 3,808 s and ended ``9 passed, 3 failed``. The
+       failed steps are the tile's sign-off, own-rules and own-flat. The views, the
+       partition's sign-off, own-sdc, the implementation targets, scan shift at both
+       levels, the scan ports, the tile's own drop check and the four-state reset
+       passed.
      - release build
 
 Rebuilding the views
@@ -574,7 +576,7 @@ the views, runs the whole sign-off run of the partition and then of the tile, an
 the project's own checks: plain SDC against sign-off's slack, rules report,
 implementation targets, flat timing, scan shift of both levels, scan port proof, the
 tile's own drop check and the four-state reset simulation. It ends with a line
-``N passed, N failed`` and its time. In the release build it took 3,147 s, 598 s of
-them for the stages it redid and the views, since the stages through the
-threshold-voltage ECO were kept. The tile is signed off by a run that ends with
-``SIGNOFF PASS`` at every level and passes those checks.
+``N passed, N failed`` and its time. In the release build its run at commit dc8d105
+took 3,808 s, 1,113 s of them for the views and the stages that it redid from the hold
+ECO on. The tile is signed off by a run that ends with ``SIGNOFF PASS`` at every level
+and passes those checks.

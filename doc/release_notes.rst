@@ -4,14 +4,14 @@ Jerboa-CP release notes
 Release 1.0
 -----------
 
-Release 1.0 is built from commit 8509ab9 by ``make signoff`` on a clean clone, whose
-build folder started from the stages of a clean build of commit 1f3cf14 that matched by
-content hash (Routing of both levels, sixth pass). ``make signoff`` also writes the
-hand-off set (``make handoff``), runs the whole sign-off of the partition and of the
-tile and the project's own checks. ``signoff run --release`` then ran on each level.
-The release is not signed off: the partition is open on clock slew and the tile fails
-on one open net. Commit 69a4e6a, after the release, changes the tile's hold ECO to mend
-that net and has not been built through.
+Release 1.0 is built from commit dc8d105 by ``make signoff`` on a clean clone, whose
+build folder started as a copy of a clean build of commit f1d6897 from an empty folder
+(Routing of both levels, seventh pass). Every partition stage of the two builds
+matched, and the tile was built again from its global route. ``make signoff`` also
+writes the hand-off set (``make handoff``), runs the whole sign-off of the partition
+and of the tile and the project's own checks. ``signoff run --release`` then ran on
+each level. The partition is signed off. The tile is not: it fails on three open nets
+and on hold, and its static drop stays open as a tool item.
 
 What is delivered
 ~~~~~~~~~~~~~~~~~
@@ -42,33 +42,38 @@ Verdicts
 =====================================  ===============================================
 Run                                    Verdict
 =====================================  ===============================================
-``make signoff``                       7 passed, 5 failed (3,147 s)
-partition, whole run                   SIGNOFF OPEN partition (not signed off): 26
-                                       passed; open: clocks
-tile, whole run                        SIGNOFF FAIL tile (not signed off): 24 passed;
-                                       failed: routing, lvs, parasitics; open: levels
-``signoff run --release``, both        see the release record (Runs, release.rst)
+``make signoff``                       9 passed, 3 failed (3,808 s)
+partition, whole run                   SIGNOFF PASS partition: 27 passed
+tile, whole run                        SIGNOFF FAIL tile (not signed off): 23 passed;
+                                       failed: routing, lvs, parasitics, slack; open:
+                                       ir
+partition, ``--release``               SIGNOFF PASS partition: 28 passed
+tile, ``--release``                    SIGNOFF FAIL tile (not signed off): 24 passed;
+                                       failed: routing, ir, lvs, parasitics, slack
 =====================================  ===============================================
 
-Changes since the fifth pass
+Changes since the sixth pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The floorplan fixes both outlines at the figures frozen with the RTL (203.904 x
-  77.760 um and 247.104 x 347.760 um), which the limits now bound as goals.
-- optimize_mirroring is left out of detailed placement and the clock-tree stage, since
-  the installed placer's mirroring does not repeat. Two runs of each level's placed and
-  clock-tree stages give identical DEF.
-- The rules report counts every clock net without a register or macro clock pin among
-  its loads as a trunk, and the routed stage lifts the same nets onto the trunk layers.
-- The tile's LEF keeps the 966 free M7 tracks open.
-- The hand-off set, its plain SDC and the check that they give sign-off's slack.
+- The partition's clock tree takes clusters of at most 25 um, and flow/clock_leaves.tcl
+  moves a leaf driver to its registers or splits the leaf where a register lies more
+  than 30 um from it, and moves a register that hangs on a branch net one level down.
+  The worst flop clock slew fell from 69.0 to 34.7 ps at TT.
+- The tile's hold ECO mends the ports' paths and the paths launched in the partitions
+  with a buffer in front of each endpoint under its margin (20 ps and 6 ps), with a
+  setup guard, and holds the ports' own nets.
+- A clean-up stage after the hold ECO routes the nets of any last router marker again.
+- The global-route stage survives the incremental router's GRT-0228 by routing all nets
+  again.
 
 Open in this release
 ~~~~~~~~~~~~~~~~~~~~
 
-- The tile's open net on scan_in[8], left by the hold ECO's port repair.
-- The partition's clock slew: 3 flop clock pins at 69.0 ps at TT against 60 ps.
-- Hold at FF in the flat timing across the hierarchy (-6.0 ps).
-- Static IR drop at the tile in sign-off (2.41% VDD, 3.48% VSS), a tool item: sign-off
+- Three open nets at the tile (_05458_, _06137_, net2839), left by the hold ECO's and
+  the clean-up stage's detailed routes.
+- Hold at the tile: -7.65 ps at FF on ntf_ready into u_builder.room_used[0], and
+  -0.66 ps at TT on u_part0/cn_data[250] into chain_data[250].
+- Hold in the flat timing across the hierarchy: -19.4 ps at SS and -13.5 ps at FF.
+- Static IR drop at the tile in sign-off (2.388% VDD, 3.4457% VSS), a tool item: sign-off
   joins each partition's current at the middle of its M6 straps. The own check passes.
 - Clock trunks off their layers at both levels after three attempts.

@@ -53,6 +53,16 @@ dbc3c73  tile       8           routed, sign-off       +6.20      0          +3.
 1f3cf14  tile       8           global route           +0.85      0          +4.40      0         n/a
 1f3cf14  tile       8           routed, sign-off       +9.31      0          -5.67      0         0
 8509ab9  tile       8           routed, sign-off       +9.30      0          +0.93      0         0     18,382     3,403
+2cad70b  partition  8           clock tree, repaired   +0.97      0          +8.00      n/a       n/a
+2cad70b  partition  8           global route           +0.81      0          +8.00      0         n/a
+2cad70b  partition  8           routed, sign-off       +17.27     0          +3.90      0         0     36,429     5,889
+f1d6897  partition  8           clock tree, repaired   +0.97      0          +8.00      n/a       n/a
+f1d6897  partition  8           global route           +0.79      0          +8.01      0         n/a
+f1d6897  partition  8           routed, sign-off       +4.74      0          +0.18      0         0     36,219     5,877
+f1d6897  tile       8           global route           stopped                                                     GRT-0228 in setup repair
+4ee95f5  tile       8           global route           -4.56      -4.56      +2.24      0         n/a
+4ee95f5  tile       8           hold ECO               stopped                                                     217 buffers, route diverging
+dc8d105  tile       8           routed, sign-off       +8.87      0          -7.65      0         0     18,207     3,400
 =======  =========  ==========  =====================  =========  =========  =========  ========  ====  =========  ======================
 
 The 88859ce lines are the first pass through the clock tree and routing
@@ -104,6 +114,12 @@ hold at its worst corner (FF at both levels).
 The 1f3cf14 and 8509ab9 lines are the sixth pass (runs/routing.rst): the first clean
 build, and the release build, whose partition is the first build's. The 8509ab9 tile's
 routed line has one open net (scan_in[8]).
+
+The 2cad70b to dc8d105 lines are the seventh pass (runs/routing.rst). The 2cad70b build
+from an empty folder was stopped in the tile's routing after its partition failed port
+skew; f1d6897 is the build from an empty folder whose partition is the release build's
+(byte for byte); the dc8d105 tile is the release build's, with hold at FF and three
+open nets.
 
 Records:
 

@@ -1,5 +1,40 @@
+Own scripts
+===========
+
+Seventh pass, release build
+---------------------------
+
+The project's own checks ran in `make signoff` on the release build (commit dc8d105,
+runs/routing.rst, seventh pass).
+
+======================================  ===========================================================
+Script                                  Result
+======================================  ===========================================================
+scripts/check_rules.py                  FAIL on clock trunks at both levels (partition 60 of 318
+                                        nets, 40.20 um, worst 2.92 um; tile 28 of 160 nets, 19.57
+                                        um, worst 2.54 um); padding and reserved M7 tracks PASS
+scripts/check_implementation.py         PASS, 7 targets met: start utilization 52.6%, SLVT 5.9%
+                                        partition, 6.9% top and 6.0% tile, aspect 1.407, the
+                                        partition column, channels 8.64 um
+scripts/flat_timing.tcl                 FAIL: slow corner setup WNS +4.7 ps, hold WNS -19.4 ps (TNS
+                                        -1,916.7 ps, u_part0/cn_data[250] into chain_data[250]);
+                                        fast corner setup WNS +193.0 ps, hold WNS -13.5 ps (TNS
+                                        -918.9 ps, ntf_ready into u_builder.room_used[0])
+scripts/scan_shift.sh partition         PASS, 8 chains hold all 8,639 scan flops and return every bit
+scripts/handoff_check_sdc.py            PASS, 8 of 8 cases within 0.001 ps of sign-off's slack
+scripts/scan_shift.sh tile              PASS, 9 chains hold all 39,958 scan flops and return every bit
+                                        (1,150 s)
+scripts/check_scan_ports.py             PASS, 9 ports, one SI endpoint each, 9 SE drivers traced
+                                        through 28 buffers and inverters to scan_en
+scripts/tile_ir.tcl                     PASS, top's cells 1.026% VDD and 1.146% VSS (limit 1.5%),
+                                        partitions' strap crossings 0.377% and 1.022%
+scripts/fourstate_reset.sh              PASS, control outputs known from core edge 3 (ntf_valid),
+                                        5 (desc_out_valid) and ring edge 3
+======================================  ===========================================================
+
+
 Own scripts on the placed databases
-===================================
+-----------------------------------
 
 The project's own checks were first run on the placed databases of commit 76c4a2f.
 None of these is a sign-off result, since the levels are not routed.
