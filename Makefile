@@ -31,6 +31,7 @@ LEVEL_ENV = LEVEL=$* DESIGN=jcp_$* BUILD_DIR=$(BUILD)/$* KIT_DIR=$(KIT) SDC=cons
   VERILOG_FILES="$(RTL)" \
   PARTITION_LEF=$(ABSTRACT)/jcp_partition.lef \
   PARTITION_LIB_SLOW=$(ABSTRACT)/jcp_partition_slow.lib \
+  PARTITION_LIB_TYPICAL=$(ABSTRACT)/jcp_partition_typical.lib \
   PARTITION_LIB_FAST=$(ABSTRACT)/jcp_partition_fast.lib
 PARAMETERS_partition = $(if $(NUM_QUEUES),NUM_QUEUES=$(NUM_QUEUES))
 PARAMETERS_tile =
@@ -60,6 +61,8 @@ PYTHON_STAGE = $(LEVEL_ENV) $(ODB_PYTHON)
 # The tile's OpenROAD stages read the partition's abstract, so it counts as their input
 LEVEL_INPUTS_tile = $(ABSTRACT)/jcp_partition.lef $(ABSTRACT)/jcp_partition_slow.lib $(ABSTRACT)/jcp_partition_fast.lib
 TCL_FLOW = flow/kit.tcl flow/rules.tcl $(LEVEL_INPUTS_$*)
+# The tile's hold ECO also times the typical corner (flow/hold_view.tcl)
+HOLD_INPUTS_tile = $(ABSTRACT)/jcp_partition_typical.lib
 
 .PHONY: FORCE
 FORCE:
@@ -165,14 +168,14 @@ $(BUILD)/%/eco_vt.stamp: $(BUILD)/%/eco.stamp FORCE
 # Hold buffers, routed incrementally, where the swaps left hold below its margin; with
 # nothing to mend the database goes on unchanged
 $(BUILD)/%/eco_hold.stamp: $(BUILD)/%/eco_vt.stamp FORCE
-	$(call stage,flow/eco_repair.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/eco_vt.odb,$(BUILD)/$*/eco_hold.odb,\
+	$(call stage,flow/eco_repair.tcl flow/hold_view.tcl flow/route_check.tcl $(TCL_FLOW) $(HOLD_INPUTS_$*) constraints/$*.sdc $(BUILD)/$*/eco_vt.odb,$(BUILD)/$*/eco_hold.odb,\
 	  ECO_MODE=hold $(OPENROAD_STAGE) flow/eco_repair.tcl $(QUIET))
 # The nets in the hold ECO's last routing markers, if any, routed again
 $(BUILD)/%/eco_clean.stamp: $(BUILD)/%/eco_hold.stamp FORCE
-	$(call stage,flow/eco_clean.tcl $(TCL_FLOW) $(BUILD)/$*/eco_hold.odb,$(BUILD)/$*/eco_clean.odb,\
+	$(call stage,flow/eco_clean.tcl flow/route_check.tcl $(TCL_FLOW) $(BUILD)/$*/eco_hold.odb,$(BUILD)/$*/eco_clean.odb,\
 	  $(OPENROAD_STAGE) flow/eco_clean.tcl $(QUIET))
 $(BUILD)/%/final.stamp: $(BUILD)/%/eco_clean.stamp FORCE
-	$(call stage,flow/final.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/eco_clean.odb,$(BUILD)/$*/final.odb,\
+	$(call stage,flow/final.tcl flow/route_check.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/eco_clean.odb,$(BUILD)/$*/final.odb,\
 	  $(OPENROAD_STAGE) flow/final.tcl $(QUIET))
 
 # GDS: the DEF streamed by KLayout with the platform's layer map, merged with the cells'

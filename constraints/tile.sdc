@@ -62,6 +62,12 @@ set_timing_derate -late 1.05
 # The hold-off macros have only a typical view, so they get 10% each way.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+# The partition's timing view has one table an arc, which write_timing_model fills from
+# the partition's late arrivals, so an early path through it would start late: flat
+# timing of the routed levels read u_part0's cn_data[250] 22.5 ps earlier at the slow
+# corner and 12.3 ps earlier at the fast one than the tile on the view with the early
+# derate of 0.95. The view's early derate is 0.89, which covers both.
+set_timing_derate -cell_delay -early 0.89 [get_lib_cells */jcp_partition]
 
 # Port budgets from the mean clock arrival
 set core [at_mean_arrival clk_core]

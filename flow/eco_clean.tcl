@@ -4,6 +4,7 @@ source flow/kit.tcl
 set ::clock_tree_built 1
 open_stage $build_dir/eco_hold.odb
 source flow/rules.tcl
+source flow/route_check.tcl
 set block [ord::get_db_block]
 set reports $build_dir/reports
 
@@ -36,12 +37,26 @@ set markers $reports/eco_hold_drc.rpt
 set names [marker_nets $markers]
 if {![llength $names]} {
   puts "ECO clean: no marker, the routed database is kept as it is"
+  require_routed eco_clean
   save_stage eco_clean
   exit
 }
 
+# The router joins a net again only along its guides, and the ECO's database keeps guides
+# only for the nets that its incremental global route touched (76 of 20,910 on the seventh
+# pass, where a net whose wire this stage destroyed was then left unrouted). A global
+# route from scratch, with the ECO's settings, first gives every net its guides.
+set_global_routing_layer_adjustment [join $signal_layers -] 0.2
+set_macro_extension 2
+set unguided [unguided_nets [lmap name $names { $block findNet $name }]]
+if {[llength $unguided]} {
+  puts "ECO clean: [llength $unguided] of the [llength $names] nets have no guides, so every\
+    net is routed globally again"
+  guide_all_nets $reports/eco_clean_congestion.rpt
+}
+
 # Up to three rounds: the wires of every net in a marker go, and the router joins them
-# again on the guides that the ECO's global route left
+# again on their guides
 for {set round 1} {$round <= 3 && [llength $names]} {incr round} {
   puts "ECO clean, round $round: [llength $names] nets routed again"
   foreach name $names {
@@ -57,5 +72,6 @@ for {set round 1} {$round <= 3 && [llength $names]} {incr round} {
 set file [open $markers]
 puts "ECO clean: [regexp -all {violation type} [read $file]] routing violations"
 close $file
+require_routed eco_clean
 global_connect
 save_stage eco_clean

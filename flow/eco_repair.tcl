@@ -12,6 +12,7 @@ set output_stage [dict get {repair eco_repair hold eco_hold} $eco_mode]
 set ::clock_tree_built 1
 open_stage $build_dir/$input_stage.odb
 source flow/rules.tcl
+source flow/route_check.tcl
 
 set block [ord::get_db_block]
 set reports $build_dir/reports
@@ -27,6 +28,34 @@ set extraction [join [list \
   "write_spef $build_dir/${output_stage}_before.spef"] \n]
 exec openroad -exit -no_init -no_splash -threads [ord::thread_count] -log $build_dir/${output_stage}_extract.log \
   << $extraction > /dev/null
+
+# The sign-off's view of hold at the tile (flow/hold_view.tcl): each corner and mode in a
+# session of its own, side by side, on the same database and parasitics. A view that does
+# not end its list stops the stage.
+set port_check [expr {$eco_mode eq "hold" && $level eq "tile"}]
+set hold_view_margin 4
+set hold_views {}
+if {$port_check} {
+  set commands {}
+  foreach corner {slow typical fast} {
+    foreach mode {func shift} {
+      set list $build_dir/${output_stage}_hold_${corner}_$mode.txt
+      file delete -force $list
+      lappend hold_views $list
+      lappend commands [format "env HOLD_CORNER=%s HOLD_MODE=%s HOLD_DB=%s HOLD_SPEF=%s\
+        HOLD_MARGIN=%s HOLD_LIST=%s openroad -exit -no_init -no_splash -threads 1 -log %s\
+        flow/hold_view.tcl > /dev/null &" $corner $mode $build_dir/$input_stage.odb \
+        $build_dir/${output_stage}_before.spef $hold_view_margin $list \
+        $build_dir/${output_stage}_hold_${corner}_$mode.log]
+    }
+  }
+  exec sh -c "[join $commands \n]\nwait"
+  foreach list $hold_views {
+    if {![file exists $list]} {
+      error "ECO: the hold view $list was not written"
+    }
+  }
+}
 
 # Placement estimates first, so that repair_design has a source for the nets that it
 # changes; the extracted parasitics then take over every net
@@ -101,7 +130,53 @@ proc report_figures {stage} {
     -fields {slew cap fanout} > $reports/${output_stage}_${stage}_hold.rpt
 }
 
+# Endpoints of the sign-off's hold views and their offsets from this session's slack
+proc read_hold_views {lists} {
+  set views [dict create]
+  foreach list $lists {
+    set file [open $list]
+    set lines [split [string trimright [read $file] \n] \n]
+    close $file
+    if {[lindex $lines end] ne "end"} {
+      error "ECO: the hold view $list ends without its end line"
+    }
+    foreach line [lrange $lines 0 end-1] {
+      if {[llength [split $line \t]] != 2} {
+        error "ECO: unparsed line in $list: $line"
+      }
+      lassign [split $line \t] name slack
+      if {![dict exists $views $name] || $slack < [dict get $views $name]} {
+        dict set views $name $slack
+      }
+    }
+  }
+  return $views
+}
+
+proc session_hold_ps {pin} {
+  return [get_property $pin slack_min]
+}
+
+proc view_offsets {views} {
+  set offsets [dict create]
+  dict for {name slack} $views {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "ECO: the hold view's endpoint $name is not one pin in this session"
+    }
+    dict set offsets $name [expr {[session_hold_ps $pin] - $slack}]
+  }
+  return $offsets
+}
+
 report_figures before
+
+# Offsets of the sign-off's hold views, taken before any repair (see mend_view_ends)
+if {$port_check} {
+  set views [read_hold_views $hold_views]
+  puts "ECO: [dict size $views] endpoints under $hold_view_margin ps in the sign-off's hold views"
+  set view_offsets [view_offsets $views]
+}
 
 # Registers far from their leaf buffer, whose clock pins are over the limit. The hold
 # stage leaves them: with eight such flops' clock buffers its detailed route of the
@@ -114,7 +189,7 @@ foreach pin [expr {$eco_mode eq "repair" ? [register_clock_pins] : {}}] {
 }
 
 # With nothing to repair, the routed database goes on as it is
-# The hold stage keeps the swaps' margins (flow/eco_vt.tcl) and leaves slew and setup alone
+# The hold stage keeps the swaps' margins (flow/eco_vt.tcl), leaves setup alone and mends slew
 set setup_margin [expr {$eco_mode eq "repair" ? 5 : 2}]
 set hold_margin [expr {$eco_mode eq "repair" ? 8 : 1}]
 proc worst_slack_ps {min_max} {
@@ -125,10 +200,9 @@ proc worst_slack_ps {min_max} {
   }
   return $worst
 }
-set electrical_clean [expr {$eco_mode eq "hold" || ([sta::max_slew_violation_count] == 0
+set electrical_clean [expr {([sta::max_slew_violation_count] == 0
   && [sta::max_capacitance_violation_count] == 0)}]
 set setup_clean [expr {$eco_mode eq "hold" || [worst_slack_ps max] >= $setup_margin}]
-set port_check [expr {$eco_mode eq "hold" && $level eq "tile"}]
 if {$electrical_clean && ![llength $clock_loads] && $setup_clean && !$port_check
     && [worst_slack_ps min] >= $hold_margin} {
   puts "ECO: nothing to repair, the routed database is kept as it is"
@@ -195,7 +269,10 @@ foreach net [$block getNets] {
 global_route -congestion_report_file $reports/${output_stage}_congestion.rpt
 global_route -start_incremental
 
-if {$eco_mode eq "repair"} {
+# The hold stage mends what slew and capacitance misses the swaps left (the seventh
+# pass's rebuilt tile kept _19279_/A at 335 ps against 320 ps, its driver being the
+# fastest flavour already)
+if {$eco_mode eq "repair" || !$electrical_clean} {
   repair_design
 }
 
@@ -214,46 +291,95 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_m
   puts "Hold repair stopped: $message"
 }
 
-# Hold buffers in front of the endpoints of paths from FROM whose hold slack at the fast
-# corner is under MARGIN ps, in up to three rounds: a buffer each round, at the endpoint's
-# pin. An endpoint on a port's own net is left as it is, and so is one whose setup slack
-# is under 40 ps, about the buffer's delay at the slow corner with the setup margin
-# (with no such guard, a buffer in front of u_fifo.count[3], which ntf_ready reaches,
-# took its setup to -20 ps in a trial on the sixth pass's tile).
+# Hold buffers for the endpoints that the sign-off's views (above) read under their
+# margin, in up to three rounds, a buffer an endpoint each round. Each endpoint's offset
+# between this session's hold slack (the worse of the slow and fast corners) and the
+# view's is taken before the first buffer and held, so that a round judges the view's
+# slack from this session's timing. A buffer adds more delay at the slow and typical
+# corners than at the fast one, so an endpoint of those views is judged on the safe side.
+# A pin on a port's own net takes no buffer (one that the resizer put on scan_in[8]'s net
+# beside the die edge was left unrouted from the port by the detailed router), nor does
+# one whose setup slack is under the buffer's guard: 40 ps for the RVT buffer, about its
+# delay at the slow corner with the setup margin (with no such guard, a buffer in front of u_fifo.count[3], which
+# ntf_ready reaches, took its setup to -20 ps in a trial on the sixth pass's tile).
 set ::hold_end_index 0
-proc mend_hold_ends {from margin label} {
-  set fast_scenes [sta::find_scenes fast]
-  for {set round 1} {$round <= 3} {incr round} {
-    # The path ends go stale once timing is asked again, so the pins are taken first
-    set ends {}
-    foreach path_end [find_timing_paths -path_delay min -from $from -scenes $fast_scenes \
-        -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
-      lappend ends [list [$path_end pin] [expr {[$path_end slack] * 1e12}]]
-    }
-    set pins {}
-    foreach end $ends {
-      lassign $end pin slack
-      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-      set setup [get_property $pin slack_max]
+
+# The pin in front of which a hold buffer goes for an endpoint: the endpoint itself, or,
+# where its setup slack is under the guard, the cell input nearest to it along its worst
+# hold path whose setup slack is over the guard. The worst paths to an endpoint can come
+# from two sides: on the seventh pass ntf_ready's short paths into u_builder.room_used
+# missed hold where the register's setup, from other paths, had 25 ps, and a buffer on
+# ntf_ready's own branch delays the short path alone. No pin on a port's own net is taken.
+proc hold_buffer_pin {pin} {
+  set path_end [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1 \
+    -endpoint_path_count 1] 0]
+  if {$path_end eq ""} {
+    return ""
+  }
+  # The kit's RVT buffer first, with a guard of 40 ps; where no pin has that, its SLVT
+  # twin, which adds about half the delay at both corners, with a guard of 20 ps (the
+  # rebuilt tile's u_fifo.count[3], reached by ntf_ready, kept -1.6 ps at the fast
+  # corner with no pin on its path at 40 ps of setup slack)
+  foreach {buffer guard} {BUFx2_ASAP7_75t_R 40 BUFx2_ASAP7_75t_SL 20} {
+    foreach point [lreverse [get_property $path_end points]] {
+      set candidate [get_property $point pin]
+      if {[$candidate is_top_level_port] || [get_property $candidate direction] ne "input"} {
+        continue
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects $candidate]]
       if {[llength [$net getBTerms]]} {
-        puts [format "ECO, %s paths: %s is on a port's own net and keeps its hold of %.1f ps" \
-          $label [get_full_name $pin] $slack]
-      } elseif {$setup < 40} {
-        puts [format "ECO, %s paths: %s keeps its hold of %.1f ps, its setup slack being %.1f ps" \
-          $label [get_full_name $pin] $slack $setup]
-      } else {
-        lappend pins [list $pin $slack]
+        continue
+      }
+      if {[get_property $candidate slack_max] >= $guard} {
+        return [list $candidate $buffer]
+      }
+    }
+  }
+  return ""
+}
+
+# An endpoint's pin and buffer are chosen in its first round and kept: a later round puts
+# another buffer in front of the same pin. Asked for a path's points after buffers had
+# gone in, OpenSTA stopped on an assertion (Path::prevArc) on the rebuilt tile.
+proc mend_view_ends {offsets margin} {
+  set chosen [dict create]
+  for {set round 1} {$round <= 3} {incr round} {
+    set pins {}
+    dict for {name offset} $offsets {
+      set pin [get_pins $name]
+      set slack [expr {[session_hold_ps $pin] - $offset}]
+      if {$slack >= $margin} {
+        continue
+      }
+      if {![dict exists $chosen $name]} {
+        lassign [hold_buffer_pin $pin] target buffer
+        dict set chosen $name [list [expr {$target eq "" ? "" : [get_full_name $target]}] $buffer]
+      }
+      lassign [dict get $chosen $name] target_name buffer
+      set target [expr {$target_name eq "" ? "" : [get_pins $target_name]}]
+      if {$target ne "" && $round > 1 && [get_property $target slack_max] < \
+          [dict get {BUFx2_ASAP7_75t_R 40 BUFx2_ASAP7_75t_SL 20} $buffer]} {
+        puts [format "ECO, sign-off view: %s keeps its hold of %.1f ps, %s having too little\
+          setup slack for another buffer" $name $slack $target_name]
+        continue
+      }
+      if {$target eq ""} {
+        puts [format "ECO, sign-off view: %s keeps its hold of %.1f ps, no pin on its path having\
+          20 ps of setup slack off a port's net" $name $slack]
+      } elseif {[lsearch -exact [lmap item $pins {get_full_name [lindex $item 0]}] \
+          [get_full_name $target]] < 0} {
+        lappend pins [list $target $slack $name $buffer]
       }
     }
     if {![llength $pins]} {
       break
     }
     foreach item $pins {
-      lassign $item pin slack
+      lassign $item pin slack name buffer
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      puts [format "ECO, %s paths: hold %.1f ps at %s, round %d: a buffer in front of it" \
-        $label $slack [get_full_name $pin] $round]
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+      puts [format "ECO, sign-off view: hold %.1f ps at %s, round %d: %s in front of %s" \
+        $slack $name $round $buffer [get_full_name $pin]]
+      insert_buffer -buffer_cell $buffer -load_pins $pin \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name eco_hold_end_$::hold_end_index -net_name eco_hold_end_net_$::hold_end_index
       incr ::hold_end_index
@@ -261,59 +387,8 @@ proc mend_hold_ends {from margin label} {
   }
 }
 
-# The flow times every corner against one port reference register, while sign-off takes
-# the register nearest each corner's own mean. At the tile's fast corner that moved
-# rst_core_n's hold by about 10 ps (sixth pass), so paths from the ports are mended to a
-# 20 ps margin there.
-# The ports' own nets stay as they are: a buffer that this repair put on scan_in[8]'s
-# net beside the die edge was left unrouted from the port by the detailed router.
 if {$port_check} {
-  set register_clocks [all_registers -clock_pins]
-  set port_nets {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL" && ![[$bterm getNet] isDoNotTouch]} {
-      lappend port_nets [$bterm getNet]
-    }
-  }
-  set_false_path -hold -from $register_clocks
-  foreach net $port_nets {
-    $net setDoNotTouch 1
-  }
-  if {[catch {repair_timing -hold -hold_margin 20 -setup_margin $setup_margin \
-      -max_buffer_percent 40} message]} {
-    puts "Port hold repair stopped: $message"
-  }
-  unset_path_exceptions -hold -from $register_clocks
-
-  # The resizer puts a port path's hold buffers on the port's own net, which is held
-  # here, and then mends nothing: on the sixth pass's tile it inserted no buffer for the
-  # paths that it left under the margin. Each endpoint of a port path under the margin at
-  # the fast corner gets a buffer in front of its pin instead. scan_en is left out, since
-  # sign-off holds it constant in both modes.
-  set data_ports {}
-  foreach port [all_inputs] {
-    if {[get_full_name $port] ni {clk_core clk_ring scan_en}} {
-      lappend data_ports $port
-    }
-  }
-  mend_hold_ends $data_ports 20 port
-
-  # Paths launched in the partitions. Flat timing across the hierarchy
-  # (scripts/flat_timing.tcl) read their hold at the fast corner up to 6 ps worse than the
-  # tile on the partition's abstract (sixth pass: -5.96 ps from u_part3's cn_data[26]
-  # into bus_rdata[96]), so they are mended to a 6 ps margin in the same way. A 12 ps
-  # margin put 217 buffers in front of the bus_rdata and chain_data registers on the
-  # seventh pass, and the ECO's detailed route then went from 14 to 121 violations.
-  set partitions {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $macro_masters} {
-      lappend partitions [$inst getName]
-    }
-  }
-  mend_hold_ends [get_cells $partitions] 6 partition
-  foreach net $port_nets {
-    $net setDoNotTouch 0
-  }
+  mend_view_ends $view_offsets $hold_view_margin
 }
 
 # New and resized cells
@@ -384,6 +459,12 @@ dict for {name net} $changed_nets {
 }
 global_route -end_incremental -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $reports/${output_stage}_congestion_final.rpt
+set unguided [unguided_nets [dict values $changed_nets]]
+if {[llength $unguided]} {
+  puts "ECO: [llength $unguided] changed nets have no guides after the incremental global\
+    route ([lrange $unguided 0 9]), so every net is routed globally again"
+  guide_all_nets $reports/${output_stage}_congestion_guides.rpt
+}
 
 if {![dict size $changed_nets]} {
   puts "ECO: the repair changed nothing, the detailed routing is kept"
@@ -427,6 +508,16 @@ for {set round 1} {$round <= 2} {incr round} {
   puts "ECO: antenna repair round $round added diodes, routing again"
   route_changes
 }
+# A net left without a wire gets guides from a global route from scratch and is routed
+# again, once; the stage then stops on any net still without one
+set unrouted [unrouted_nets]
+if {[llength $unrouted]} {
+  puts "ECO: [llength $unrouted] nets have no wire after detailed routing\
+    ([lrange $unrouted 0 9]); every net gets guides and they are routed again"
+  guide_all_nets $reports/${output_stage}_congestion_guides.rpt
+  route_changes
+}
+require_routed $output_stage
 check_antennas -report_file $reports/${output_stage}_antennas.rpt
 global_connect
 

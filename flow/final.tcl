@@ -3,6 +3,8 @@ source flow/kit.tcl
 
 set ::clock_tree_built 1
 open_stage $build_dir/eco_clean.odb
+source flow/route_check.tcl
+require_routed final
 
 # Decoupling cells first, then fillers down to half a site, in each Vt flavour so that
 # every gap gets the implant of its neighbours

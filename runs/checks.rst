@@ -19,6 +19,9 @@ scripts/check_floorplan.py     a sketch macro turned to R0, ``desc_in_data[0]`` 
                                copy of the placed partition                    on no chain, chain imbalance
 flow/checks.tcl                a ``get_ports`` on a missing port               fails (STA-0366, STA-0473)
 flow/checks.tcl                outputs without an output delay                 fails on 105 unconstrained endpoints
+flow/route_check.tcl           the seventh pass's routed tile (final.odb of    ``ROUTE FAIL (final): 3 nets with two or more
+                               the release build, commit dc8d105), which has   pins have no wire: _05458_ _06137_ net2839``,
+                               three nets without wire                         an error, so the stage stops
 tb/jcp_tile_tb.sv              latency 11, a data bit flipped, reset one       each run ends in ``BENCH FAIL``
                                stage early, hop count not decremented, a beat
                                changing while stalled, a hang, vector files
