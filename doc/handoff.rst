@@ -10,9 +10,14 @@ timing data that the chip needs.
 
 The tile is not signed off in the release build. The partition passes its whole
 sign-off run, but the rules report still finds clock trunks off their layers at both
-levels. The tile is routed to GDS on the partition's views and fails sign-off on three
-nets that the hold ECO and its clean-up route left open, and on hold at the fast and
-typical corners. The open items are listed at the end.
+levels. The tile is routed to GDS on the partition's views. In the eighth pass's
+release build (commit 498f3d9) its whole sign-off run is OPEN on hold at FF (-3.878 ps,
+two endpoints of ntf_ready) and on its static drop (tool: row); routing, LVS and
+parasitics pass, and flat timing across the hierarchy passes. The constraints now give
+the partition's arcs an early derate of 0.89 (constraints/tile.sdc). The figures and
+open items from the section on timing onward are still those of the seventh pass's
+build (commit dc8d105) and have not been brought up to the eighth pass; its figures are
+in the README and in Routing of both levels, eighth pass.
 
 Runs
 ----

@@ -4,14 +4,19 @@ Jerboa-CP release notes
 Release 1.0
 -----------
 
-Release 1.0 is built from commit dc8d105 by ``make signoff`` on a clean clone, whose
-build folder started as a copy of a clean build of commit f1d6897 from an empty folder
-(Routing of both levels, seventh pass). Every partition stage of the two builds
-matched, and the tile was built again from its global route. ``make signoff`` also
-writes the hand-off set (``make handoff``), runs the whole sign-off of the partition
-and of the tile and the project's own checks. ``signoff run --release`` then ran on
-each level. The partition is signed off. The tile is not: it fails on three open nets
-and on hold, and its static drop stays open as a tool item.
+Release 1.0 is built from commit 498f3d9 by ``make signoff`` on a clean clone, whose
+build folder started as a copy of the folder in which the tile had been rebuilt at that
+commit's files (Routing of both levels, eighth pass). Every stage of both levels
+matched, and the partition's databases are byte for byte those of the clean build of
+commit f1d6897. ``make signoff`` also writes the hand-off set (``make handoff``), runs
+the whole sign-off of the partition and of the tile and the project's own checks.
+``signoff run --release`` then ran on each level. The partition is signed off. The tile
+is not: its whole run is OPEN on hold at FF (-3.878 ps, two endpoints of ntf_ready) and
+on its static drop, which stays open as a tool item; under the release bars both fail.
+
+The sections below that name commit dc8d105 describe the seventh pass's build and
+have not been brought up to the eighth pass; the eighth pass's figures are in the
+README and in Routing of both levels, eighth pass.
 
 What is delivered
 ~~~~~~~~~~~~~~~~~

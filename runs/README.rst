@@ -63,6 +63,8 @@ f1d6897  tile       8           global route           stopped                  
 4ee95f5  tile       8           global route           -4.56      -4.56      +2.24      0         n/a
 4ee95f5  tile       8           hold ECO               stopped                                                     217 buffers, route diverging
 dc8d105  tile       8           routed, sign-off       +8.87      0          -7.65      0         0     18,207     3,400
+498f3d9  tile       8           global route           -1.50      0          +3.24      0         n/a
+498f3d9  tile       8           routed, sign-off       +3.26      0          -3.88      0         0     20,204     3,536
 =======  =========  ==========  =====================  =========  =========  =========  ========  ====  =========  ======================
 
 The 88859ce lines are the first pass through the clock tree and routing
@@ -120,6 +122,10 @@ from an empty folder was stopped in the tile's routing after its partition faile
 skew; f1d6897 is the build from an empty folder whose partition is the release build's
 (byte for byte); the dc8d105 tile is the release build's, with hold at FF and three
 open nets.
+
+The 498f3d9 lines are the eighth pass (runs/routing.rst): the tile rebuilt from its
+global placement on the seventh pass's partition, whose databases it kept byte for
+byte. The tile's cell count is the top's, from scripts/check_implementation.py.
 
 Records:
 

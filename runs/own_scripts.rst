@@ -1,6 +1,34 @@
 Own scripts
 ===========
 
+Eighth pass, release build
+--------------------------
+
+The project's own checks ran in `make signoff` on the release build (commit 498f3d9,
+runs/routing.rst, eighth pass): ``11 passed, 1 failed`` in 2,712 s.
+
+======================================  ===========================================================
+Script                                  Result
+======================================  ===========================================================
+scripts/check_rules.py                  FAIL on clock trunks at both levels (partition 60 of 318
+                                        nets, 40.20 um; tile 34 of 160 nets, 26.44 um, worst
+                                        3.62 um); padding and reserved M7 tracks PASS
+scripts/check_implementation.py         PASS, 7 targets met (SLVT 5.9% partition, 6.2% top of
+                                        20,204 cells, 5.9% tile of 165,080)
+scripts/flat_timing.tcl                 PASS: slow corner setup +3.3 ps, hold +1.4 ps; fast
+                                        corner setup +176.9 ps, hold +2.6 ps
+scripts/scan_shift.sh                   PASS at both levels (8,639 and 39,958 scan flops)
+scripts/check_scan_ports.py             PASS, 9 ports, 9 SE drivers through 29 buffers and
+                                        inverters to scan_en
+scripts/tile_ir.tcl                     PASS, top's cells 1.028% VDD and 1.190% VSS, crossings
+                                        0.377% and 1.025%
+scripts/fourstate_reset.sh              PASS
+flow/route_check.tcl                    ROUTE PASS in the tile's ECO, clean-up and final stages
+flow/hold_view.tcl                      on the seventh pass's final tile with sign-off's FF
+                                        parasitics it read -7.64 ps on u_builder.room_used[0],
+                                        where sign-off read -7.645 ps
+======================================  ===========================================================
+
 Seventh pass, release build
 ---------------------------
 
