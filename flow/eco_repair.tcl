@@ -34,25 +34,29 @@ exec openroad -exit -no_init -no_splash -threads [ord::thread_count] -log $build
 # not end its list stops the stage.
 set port_check [expr {$eco_mode eq "hold" && $level eq "tile"}]
 set hold_view_margin 4
+set setup_view_limit 60
 set hold_views {}
+set setup_views {}
 if {$port_check} {
   set commands {}
   foreach corner {slow typical fast} {
     foreach mode {func shift} {
       set list $build_dir/${output_stage}_hold_${corner}_$mode.txt
-      file delete -force $list
+      set setup_list $build_dir/${output_stage}_setup_${corner}_$mode.txt
+      file delete -force $list $setup_list
       lappend hold_views $list
+      lappend setup_views $setup_list
       lappend commands [format "env HOLD_CORNER=%s HOLD_MODE=%s HOLD_DB=%s HOLD_SPEF=%s\
-        HOLD_MARGIN=%s HOLD_LIST=%s openroad -exit -no_init -no_splash -threads 1 -log %s\
-        flow/hold_view.tcl > /dev/null &" $corner $mode $build_dir/$input_stage.odb \
-        $build_dir/${output_stage}_before.spef $hold_view_margin $list \
-        $build_dir/${output_stage}_hold_${corner}_$mode.log]
+        HOLD_MARGIN=%s HOLD_LIST=%s HOLD_SETUP_LIMIT=%s HOLD_SETUP_LIST=%s openroad -exit\
+        -no_init -no_splash -threads 1 -log %s flow/hold_view.tcl > /dev/null &" $corner $mode \
+        $build_dir/$input_stage.odb $build_dir/${output_stage}_before.spef $hold_view_margin \
+        $list $setup_view_limit $setup_list $build_dir/${output_stage}_hold_${corner}_$mode.log]
     }
   }
   exec sh -c "[join $commands \n]\nwait"
-  foreach list $hold_views {
+  foreach list [concat $hold_views $setup_views] {
     if {![file exists $list]} {
-      error "ECO: the hold view $list was not written"
+      error "ECO: the view list $list was not written"
     }
   }
 }
@@ -169,13 +173,30 @@ proc view_offsets {views} {
   return $offsets
 }
 
+# This session's setup slack of every cell input before any repair, against which the
+# views' setup slack is carried forward (see view_setup_ps)
+proc input_setup_slacks {} {
+  set slacks [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] eq "input"} {
+      dict set slacks [get_full_name $pin] [get_property $pin slack_max]
+    }
+  }
+  return $slacks
+}
+
 report_figures before
 
-# Offsets of the sign-off's hold views, taken before any repair (see mend_view_ends)
+# Offsets of the sign-off's hold views, taken before any repair (see mend_view_ends), and
+# the views' setup slack at the cell inputs under their limit
 if {$port_check} {
   set views [read_hold_views $hold_views]
   puts "ECO: [dict size $views] endpoints under $hold_view_margin ps in the sign-off's hold views"
   set view_offsets [view_offsets $views]
+  set ::setup_views [read_hold_views $setup_views]
+  set ::setup_start [input_setup_slacks]
+  puts "ECO: [dict size $::setup_views] cell inputs under $setup_view_limit ps of setup slack in\
+    the sign-off's views"
 }
 
 # Registers far from their leaf buffer, whose clock pins are over the limit. The hold
@@ -300,49 +321,96 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_m
 # A pin on a port's own net takes no buffer (one that the resizer put on scan_in[8]'s net
 # beside the die edge was left unrouted from the port by the detailed router), nor does
 # one whose setup slack is under the buffer's guard: 40 ps for the RVT buffer, about its
-# delay at the slow corner with the setup margin (with no such guard, a buffer in front of u_fifo.count[3], which
-# ntf_ready reaches, took its setup to -20 ps in a trial on the sixth pass's tile).
+# delay at the slow corner with the setup margin (with no such guard, a buffer in front of
+# u_fifo.count[3], which ntf_ready reaches, took its setup to -20 ps in a trial on the
+# sixth pass's tile).
 set ::hold_end_index 0
 
-# The pin in front of which a hold buffer goes for an endpoint: the endpoint itself, or,
-# where its setup slack is under the guard, the cell input nearest to it along its worst
-# hold path whose setup slack is over the guard. The worst paths to an endpoint can come
-# from two sides: on the seventh pass ntf_ready's short paths into u_builder.room_used
-# missed hold where the register's setup, from other paths, had 25 ps, and a buffer on
-# ntf_ready's own branch delays the short path alone. No pin on a port's own net is taken.
-proc hold_buffer_pin {pin} {
-  set path_end [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1 \
-    -endpoint_path_count 1] 0]
-  if {$path_end eq ""} {
+# A cell input's setup slack as the sign-off's views read it now: the views' worst slack
+# before the repair (or the views' limit, for an input that no view listed, as a lower
+# bound), plus what this session's setup slack has changed since. This session takes one
+# port reference register for both of its corners, and read it before its parasitics,
+# so on the eighth pass's tile it read ntf_ready's paths into u_fifo.count[3] about 15 ps
+# worse at the slow corner than the sign-off did. An input that the repair made is not
+# judged ("").
+proc view_setup_ps {pin} {
+  global setup_view_limit
+  set name [get_full_name $pin]
+  if {![dict exists $::setup_start $name]} {
     return ""
   }
+  set start [dict get $::setup_start $name]
+  set now [get_property $pin slack_max]
+  set base [expr {[dict exists $::setup_views $name] ? [dict get $::setup_views $name] \
+    : $setup_view_limit}]
+  if {$start eq "INF" || $now eq "INF"} {
+    return $base
+  }
+  return [expr {$base + $now - $start}]
+}
+
+# The pin in front of which a hold buffer goes for an endpoint: the endpoint itself, or,
+# where its setup slack is under the buffer's guard, the cell input nearest to it along
+# its worst hold path whose setup slack is at the guard or over. The path is walked back
+# from the endpoint by the hold slack of each cell's inputs, the worst input of each cell
+# in turn, up to a register, a macro, a partition or a port; so each round follows the
+# path that is worst after the buffers of the rounds before. (On the seventh pass
+# ntf_ready's short paths into u_builder.room_used missed hold where the register's setup,
+# from other paths, had 25 ps; the eighth pass chose the pin once, from the path's points,
+# which OpenSTA refuses after buffers go in (Path::prevArc), and its three buffers on one
+# branch left the other at -3.88 ps.) No pin on a port's own net is taken.
+proc hold_path_inputs {pin} {
+  set inputs {}
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[$pin is_top_level_port]} {
+      break
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [llength [[sta::sta_to_db_net $net] getBTerms]]} {
+      break
+    }
+    lappend inputs $pin
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set master [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+      break
+    }
+    set worst ""
+    set worst_slack 1e30
+    foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"] {
+      set slack [get_property $input slack_min]
+      if {$slack ne "INF" && $slack < $worst_slack} {
+        set worst_slack $slack
+        set worst $input
+      }
+    }
+    if {$worst eq ""} {
+      break
+    }
+    set pin $worst
+  }
+  return $inputs
+}
+
+proc hold_buffer_pin {pin} {
+  set inputs [hold_path_inputs $pin]
   # The kit's RVT buffer first, with a guard of 40 ps; where no pin has that, its SLVT
-  # twin, which adds about half the delay at both corners, with a guard of 20 ps (the
-  # rebuilt tile's u_fifo.count[3], reached by ntf_ready, kept -1.6 ps at the fast
-  # corner with no pin on its path at 40 ps of setup slack)
+  # twin, which adds about half the delay at both corners, with a guard of 20 ps
   foreach {buffer guard} {BUFx2_ASAP7_75t_R 40 BUFx2_ASAP7_75t_SL 20} {
-    foreach point [lreverse [get_property $path_end points]] {
-      set candidate [get_property $point pin]
-      if {[$candidate is_top_level_port] || [get_property $candidate direction] ne "input"} {
-        continue
-      }
-      set net [sta::sta_to_db_net [get_nets -of_objects $candidate]]
-      if {[llength [$net getBTerms]]} {
-        continue
-      }
-      if {[get_property $candidate slack_max] >= $guard} {
-        return [list $candidate $buffer]
+    foreach candidate $inputs {
+      set setup [view_setup_ps $candidate]
+      if {$setup ne "" && $setup >= $guard} {
+        return [list $candidate $buffer $setup]
       }
     }
   }
   return ""
 }
 
-# An endpoint's pin and buffer are chosen in its first round and kept: a later round puts
-# another buffer in front of the same pin. Asked for a path's points after buffers had
-# gone in, OpenSTA stopped on an assertion (Path::prevArc) on the rebuilt tile.
 proc mend_view_ends {offsets margin} {
-  set chosen [dict create]
   for {set round 1} {$round <= 3} {incr round} {
     set pins {}
     dict for {name offset} $offsets {
@@ -351,34 +419,23 @@ proc mend_view_ends {offsets margin} {
       if {$slack >= $margin} {
         continue
       }
-      if {![dict exists $chosen $name]} {
-        lassign [hold_buffer_pin $pin] target buffer
-        dict set chosen $name [list [expr {$target eq "" ? "" : [get_full_name $target]}] $buffer]
-      }
-      lassign [dict get $chosen $name] target_name buffer
-      set target [expr {$target_name eq "" ? "" : [get_pins $target_name]}]
-      if {$target ne "" && $round > 1 && [get_property $target slack_max] < \
-          [dict get {BUFx2_ASAP7_75t_R 40 BUFx2_ASAP7_75t_SL 20} $buffer]} {
-        puts [format "ECO, sign-off view: %s keeps its hold of %.1f ps, %s having too little\
-          setup slack for another buffer" $name $slack $target_name]
-        continue
-      }
+      lassign [hold_buffer_pin $pin] target buffer setup
       if {$target eq ""} {
         puts [format "ECO, sign-off view: %s keeps its hold of %.1f ps, no pin on its path having\
           20 ps of setup slack off a port's net" $name $slack]
       } elseif {[lsearch -exact [lmap item $pins {get_full_name [lindex $item 0]}] \
           [get_full_name $target]] < 0} {
-        lappend pins [list $target $slack $name $buffer]
+        lappend pins [list $target $slack $name $buffer $setup]
       }
     }
     if {![llength $pins]} {
       break
     }
     foreach item $pins {
-      lassign $item pin slack name buffer
+      lassign $item pin slack name buffer setup
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      puts [format "ECO, sign-off view: hold %.1f ps at %s, round %d: %s in front of %s" \
-        $slack $name $round $buffer [get_full_name $pin]]
+      puts [format "ECO, sign-off view: hold %.1f ps at %s, round %d: %s in front of %s\
+        (setup %.1f ps)" $slack $name $round $buffer [get_full_name $pin] $setup]
       insert_buffer -buffer_cell $buffer -load_pins $pin \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name eco_hold_end_$::hold_end_index -net_name eco_hold_end_net_$::hold_end_index

@@ -9,7 +9,9 @@
 # Environment: the level's (flow/kit.tcl), and HOLD_CORNER (slow, typical or fast),
 # HOLD_MODE (func or shift), HOLD_DB, HOLD_SPEF, HOLD_MARGIN (ps) and HOLD_LIST, the file
 # written: one line an endpoint whose hold slack is under the margin, its pin and slack
-# in ps, and a last line 'end' so that a reader can tell a whole list from a cut one.
+# in ps, and a last line 'end' so that a reader can tell a whole list from a cut one;
+# and HOLD_SETUP_LIST and HOLD_SETUP_LIMIT (ps): the same for the setup slack of every cell
+# input pin under the limit, by which the ECO judges where a hold buffer may go.
 source flow/kit.tcl
 
 set corner $::env(HOLD_CORNER)
@@ -39,5 +41,24 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 \
 puts $out end
 close $out
 file rename -force $::env(HOLD_LIST).part $::env(HOLD_LIST)
-puts [format "Hold view %s %s: %d endpoints under %s ps, worst hold %.2f ps" $corner \
-  $::env(HOLD_MODE) $count $margin [worst_slack -min]]
+
+set limit $::env(HOLD_SETUP_LIMIT)
+set out [open $::env(HOLD_SETUP_LIST).part w]
+set setup_count 0
+foreach pin [get_pins -hierarchical *] {
+  # A register's clock pin is no data input (in shift mode it reads thousands of ps under 0)
+  if {[get_property $pin direction] ne "input" || [get_property $pin is_register_clock]} {
+    continue
+  }
+  set slack [get_property $pin slack_max]
+  if {$slack ne "INF" && $slack < $limit} {
+    puts $out [format "%s\t%.2f" [get_full_name $pin] $slack]
+    incr setup_count
+  }
+}
+puts $out end
+close $out
+file rename -force $::env(HOLD_SETUP_LIST).part $::env(HOLD_SETUP_LIST)
+puts [format "Hold view %s %s: %d endpoints under %s ps, worst hold %.2f ps; %d cell inputs\
+  under %s ps of setup slack, worst setup %.2f ps" $corner $::env(HOLD_MODE) $count $margin \
+  [worst_slack -min] $setup_count $limit [worst_slack -max]]
