@@ -69,9 +69,22 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 # derate of 0.95. The view's early derate is 0.89, which covers both.
 set_timing_derate -cell_delay -early 0.89 [get_lib_cells */jcp_partition]
 
-# Port budgets from the mean clock arrival
-set core [at_mean_arrival clk_core]
-set ring [at_mean_arrival clk_ring]
+# Port budgets from the mean clock arrival of the top's registers. Flat timing of the tile
+# with its partitions' netlists (scripts/flat_timing.tcl) links the partitions' registers
+# into the top, where at_mean_arrival would count them in the mean too; it names in
+# ::flat_reference the top's register nearest the mean of the top's own registers, or
+# an empty name while it measures them (ideal reference).
+proc port_reference {clock} {
+  if {![info exists ::flat_reference($clock)]} {
+    return [at_mean_arrival $clock]
+  }
+  if {$::flat_reference($clock) eq ""} {
+    return [list -clock $clock]
+  }
+  return [list -clock $clock -reference_pin [get_pins $::flat_reference($clock)]]
+}
+set core [port_reference clk_core]
+set ring [port_reference clk_ring]
 set core_half [expr {0.5 * $core_period}]
 set ring_half [expr {0.5 * $ring_period}]
 

@@ -35,6 +35,14 @@ exec openroad -exit -no_init -no_splash -threads [ord::thread_count] -log $build
 set port_check [expr {$eco_mode eq "hold" && $level eq "tile"}]
 set hold_view_margin 4
 set setup_view_limit 60
+# The partition's timing view takes each hold arc from the partition's late arrivals, so
+# its hold times lack the partition's own on-chip variation: flat timing of the ninth
+# pass's rebuilt tile at the fast corner read the west inputs' paths into the partitions'
+# header registers 7.2 to 7.9 ps worse than the view did (hdr_in_data[384] into
+# u_part1: -3.86 ps flat, +4.05 ps on the view, whose hold time there is 123.6 ps). The
+# views derate the partition's hold checks by 7%, which took those paths to -4.4 to
+# -5.6 ps, a little beyond the flat figures, and the ECO mends what they then read.
+set hold_check_derate 1.07
 set hold_views {}
 set setup_views {}
 if {$port_check} {
@@ -47,10 +55,11 @@ if {$port_check} {
       lappend hold_views $list
       lappend setup_views $setup_list
       lappend commands [format "env HOLD_CORNER=%s HOLD_MODE=%s HOLD_DB=%s HOLD_SPEF=%s\
-        HOLD_MARGIN=%s HOLD_LIST=%s HOLD_SETUP_LIMIT=%s HOLD_SETUP_LIST=%s openroad -exit\
-        -no_init -no_splash -threads 1 -log %s flow/hold_view.tcl > /dev/null &" $corner $mode \
-        $build_dir/$input_stage.odb $build_dir/${output_stage}_before.spef $hold_view_margin \
-        $list $setup_view_limit $setup_list $build_dir/${output_stage}_hold_${corner}_$mode.log]
+        HOLD_MARGIN=%s HOLD_LIST=%s HOLD_SETUP_LIMIT=%s HOLD_SETUP_LIST=%s\
+        HOLD_CHECK_DERATE=%s openroad -exit -no_init -no_splash -threads 1 -log %s\
+        flow/hold_view.tcl > /dev/null &" $corner $mode $build_dir/$input_stage.odb \
+        $build_dir/${output_stage}_before.spef $hold_view_margin $list $setup_view_limit \
+        $setup_list $hold_check_derate $build_dir/${output_stage}_hold_${corner}_$mode.log]
     }
   }
   exec sh -c "[join $commands \n]\nwait"

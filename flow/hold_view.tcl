@@ -27,6 +27,12 @@ read_spef $::env(HOLD_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 sta::set_analysis_type_cmd on_chip_variation
+# With HOLD_CHECK_DERATE, the hold checks of the partition's timing view are derated by
+# it: the view's hold arcs come from the partition's late arrivals alone and lack its
+# internal on-chip variation (see flow/eco_repair.tcl)
+if {[info exists ::env(HOLD_CHECK_DERATE)]} {
+  set_timing_derate -cell_check -early $::env(HOLD_CHECK_DERATE) [get_lib_cells */jcp_partition]
+}
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 

@@ -36,9 +36,15 @@ if {![info exists ::env(FLAT_LEVEL)] && ![info exists ::env(FLAT_CORNER)]} {
       }
     }
   }
+  # On the routed levels each corner is timed twice: first with ideal port references, to
+  # measure the top's registers and name the one nearest their mean clock arrival
+  # (written to CORNER_reference.txt), then with the port budgets counted from it
   set failed {}
   foreach corner {slow fast} {
-    if {[session [list FLAT_CORNER=$corner] {sta -no_init -no_splash -exit}]} {
+    file delete -force $flat_dir/${corner}_reference.txt
+    if {$routed && [session [list FLAT_CORNER=$corner FLAT_PROBE=1] {sta -no_init -no_splash -exit}]} {
+      lappend failed $corner
+    } elseif {[session [list FLAT_CORNER=$corner] {sta -no_init -no_splash -exit}]} {
       lappend failed $corner
     }
   }
@@ -132,6 +138,85 @@ foreach copy $copies {
 # Functional mode. After the clock tree the SDC propagates the clocks itself.
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built $routed
+
+# The port budgets count from the top's register nearest the mean clock arrival of the
+# top's own registers, as the sign-off's tile timing does with the partitions as blocks
+# (constraints/tile.sdc, port_reference): flip-flops outside the partition copies, the
+# SRAMs and clock gates left out, each at the midpoint of its early and late arrival
+proc top_reference {clock} {
+  set times {}
+  foreach pin [all_registers -edge_triggered -rise_clock $clock -clock_pins] {
+    set instance [get_cells -of_objects $pin]
+    if {[string match u_part*/* [get_full_name $instance]]
+        || [string match fakeram* [get_property $instance ref_name]]
+        || [string match fakeregfile* [get_property $instance ref_name]]
+        || [string match ICG* [get_property $instance ref_name]]} {
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    lappend times [list [get_full_name $pin] [expr {0.5 * ($late + $early)}]]
+  }
+  if {![llength $times]} {
+    error "no register of the top is clocked by $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $times {lindex $item 1}]] / [llength $times]}]
+  set best ""
+  set best_off 1e30
+  foreach item [lsort -index 0 $times] {
+    lassign $item name time
+    if {abs($time - $mean) < $best_off} {
+      set best_off [expr {abs($time - $mean)}]
+      set best $item
+    }
+  }
+  return [list [lindex $best 0] [format %.2f $mean] [format %.2f [lindex $best 1]] [llength $times]]
+}
+
+set reference_file $flat_dir/${corner}_reference.txt
+if {[info exists ::env(FLAT_PROBE)]} {
+  set ::flat_reference(clk_core) ""
+  set ::flat_reference(clk_ring) ""
+  read_sdc constraints/tile.sdc
+  set out [open $reference_file.part w]
+  foreach clock {clk_core clk_ring} {
+    if {[catch {top_reference $clock} found]} {
+      puts "corner $corner: FAIL, $found"
+      exit 1
+    }
+    lassign $found pin mean time count
+    puts $out [list $clock $pin]
+    puts "corner $corner: $clock budgets from $pin at $time ps, nearest the mean $mean ps\
+      of the top's $count registers"
+  }
+  close $out
+  file rename -force $reference_file.part $reference_file
+  exit 0
+}
+if {$routed} {
+  if {![file exists $reference_file]} {
+    puts "corner $corner: FAIL, no $reference_file"
+    exit 1
+  }
+  set file [open $reference_file]
+  foreach line [split [string trim [read $file]] \n] {
+    if {[llength $line] != 2 || [lindex $line 0] ni {clk_core clk_ring}} {
+      puts "corner $corner: FAIL, unparsed line in $reference_file: $line"
+      exit 1
+    }
+    set ::flat_reference([lindex $line 0]) [lindex $line 1]
+  }
+  close $file
+  foreach clock {clk_core clk_ring} {
+    if {![info exists ::flat_reference($clock)]} {
+      puts "corner $corner: FAIL, $reference_file names no register for $clock"
+      exit 1
+    }
+  }
+}
 read_sdc constraints/tile.sdc
 
 # Reports
