@@ -8,16 +8,12 @@ in the interface document (Jerboa-CP interface), and the tile's place in the swi
 the integration notes (Jerboa-CP integration notes). These notes give the physical and
 timing data that the chip needs.
 
-The tile is not signed off in the release build. The partition passes its whole
-sign-off run, but the rules report still finds clock trunks off their layers at both
-levels. The tile is routed to GDS on the partition's views. In the eighth pass's
-release build (commit 498f3d9) its whole sign-off run is OPEN on hold at FF (-3.878 ps,
-two endpoints of ntf_ready) and on its static drop (tool: row); routing, LVS and
-parasitics pass, and flat timing across the hierarchy passes. The constraints now give
-the partition's arcs an early derate of 0.89 (constraints/tile.sdc). The figures and
-open items from the section on timing onward are still those of the seventh pass's
-build (commit dc8d105) and have not been brought up to the eighth pass; its figures are
-in the README and in Routing of both levels, eighth pass.
+The release build is the ninth pass (Routing of both levels, ninth pass). The
+partition passes its whole sign-off run. The tile is routed to GDS on the partition's
+views, and its whole sign-off run is OPEN on its static drop alone, a tool item; every
+other check, hold and setup in both modes at all three corners included, passes. Flat
+timing across the hierarchy passes at both corners. The rules report still finds clock
+trunks off their layers at both levels.
 
 Runs
 ----
@@ -33,23 +29,21 @@ name the document section that sets them instead.
    * - Run
      - Made by
    * - release build
-     - ``make signoff`` on a clean clone of commit f1d6897 from an empty build folder,
-       12 threads a stage, which stopped in the tile's global route on an error of the
-       incremental router (GRT-0228). A second clean clone, of commit 4ee95f5, started
-       from a copy of that build folder; its ``make signoff`` was stopped in the tile's
-       hold ECO, the clone was moved to dc8d105, and ``make signoff`` ran again in that
-       clone and folder.
-       Every partition stage was kept by content hash or wrote a byte-identical file
-       (``groute.odb``, ``final.odb``, ``final.def``), and the tile ran again from its
-       global route (Routing of both levels, Seventh pass).
+     - ``make partition-route partition-abstract`` on a clean clone of commit 29e4545
+       from an empty build folder, 12 threads a stage; the clone then moved to commit
+       479f50f, whose changes touch no input of a partition stage, and ``make signoff``
+       there built the tile from synthesis, wrote the views and ran the sign-off and
+       own checks below. The partition's final database and its three timing views
+       have the same SHA-256 as the eighth pass's, and the tile's stages up to the
+       threshold-voltage ECO have the same SHA-256 as those of a second build of the
+       same files (Routing of both levels, ninth pass).
    * - release partition sign-off
      - whole sign-off run with ``--record`` on the release build's partition, in
        ``make signoff``. ``SIGNOFF PASS partition``.
    * - release tile sign-off
      - whole sign-off run with ``--record`` on the release build's tile, in
-       ``make signoff`` after the partition's run. ``SIGNOFF FAIL tile``, failed on
-       routing, lvs, parasitics and slack, open on ir. Its power and drop count each
-       partition at the power of the partition's own run.
+       ``make signoff`` after the partition's run. ``SIGNOFF OPEN tile``, open on ir alone. Its power and
+       drop count each partition at the power of the partition's own run.
    * - release own checks
      - the project's own checks in the same ``make signoff`` on the release build
 
@@ -69,9 +63,9 @@ Level      Die (um)                   Contents                              Run
 partition  203.904 x 77.760           36,219 cells, four                    release build,
            (15,856 um2)               ``fakeregfile_128x64`` and one        release own checks
                                       ``fakeram7_64x256``
-tile       247.104 x 347.760          four partitions, 18,207 cells of the  release build,
+tile       247.104 x 347.760          four partitions, 21,427 cells of the  release build,
            (85,933 um2, 1.407:1)      top and two ``fakeram_256x64``,       release own checks
-                                      163,083 cells in all
+                                      166,303 cells in all
 =========  =========================  ====================================  ===================
 
 The die outlines are the ceilings locked at RTL freeze (Jerboa-CP specification,
@@ -105,13 +99,13 @@ release tile sign-off):
 =====  =========  =======
 Layer  Partition  Tile
 =====  =========  =======
-M2     46,078     30,265
-M3     82,469     97,749
-M4     80,427     50,951
-M5     24,246     61,658
-M6     46,837     14,427
-M7     0          19,521
-All    280,056    274,570
+M2     46,078     31,707
+M3     82,469     98,771
+M4     80,427     51,736
+M5     24,246     61,481
+M6     46,837     15,077
+M7     0          20,471
+All    280,056    279,243
 =====  =========  =======
 
 Pins
@@ -271,17 +265,17 @@ Power), 16 mW a partition, 8 mW at the top and 72 mW for the tile.
 =======================  ===================  ===============================  ==========================
 Result                   Partition            Tile                             Run
 =======================  ===================  ===============================  ==========================
-power, TT, workload      51.67 mW             224.89 mW, with each partition   release partition and tile
+power, TT, workload      51.67 mW             225.19 mW, with each partition   release partition and tile
                                               at the 51.67 mW of its own run   sign-off
 static drop, VDD         0.945% (6.61 mV)     2.388% (16.7 mV) at u_part3      release partition and tile
                                               (open)                           sign-off
 static drop, VSS         0.873% (6.11 mV)     3.4457% (24.1 mV) at u_part0     release partition and tile
                                               (open)                           sign-off
-tile's own drop check                         225 mW, each partition at        release own checks
-                                              51.67 mW. Top's cells 1.026%
-                                              on VDD and 1.146% on VSS, the
+tile's own drop check                         225.19 mW, each partition at     release own checks
+                                              51.67 mW. Top's cells 1.028%
+                                              on VDD and 1.190% on VSS, the
                                               partitions' strap crossings
-                                              0.377% and 1.022%
+                                              0.377% and 1.028%
 =======================  ===================  ===============================  ==========================
 
 The tile's own drop check spreads each partition's current over the crossings of its
@@ -313,7 +307,7 @@ Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock in both mode
 derates are 5% each way on every cell and net, and 10% each way on the SRAM cells,
 whose views are typical only. Sign-off extracts each corner with one set of RC rules,
 so the wire capacitance is the same at all three, 46.64 pF in the partition (release
-partition sign-off) and 49.30 pF at the tile (release tile sign-off).
+partition sign-off) and 50.08 pF at the tile (release tile sign-off).
 
 Port budgets
 ------------
@@ -445,7 +439,7 @@ Chain   Clock       Path                                    Flops   Output
 The tile holds 39,958 scan flops in its 9 chains. In the partition chain 0 holds 1,079
 flops (inverted) and chains 1 to 7 hold 1,080 each (not inverted), 8,639 in all, so by
 difference the top segments hold 640 flops on chain 0 and 641 on the others. In
-``shift`` the tile's worst setup slack is +298.9 ps at SS and its hold slack is that of
+``shift`` the tile's worst setup slack is +322.0 ps at SS and its hold slack is that of
 ``func`` (release tile sign-off).
 
 Clock insertion delay and skew at the ports
@@ -460,14 +454,14 @@ clk_core, 400 ps on clk_ring).
 Level      Clock       Port registers  SS (ps)  TT (ps)  FF (ps)  Port skew SS   Run
 =========  ==========  ==============  =======  =======  =======  =============  ==========================
 partition  clk_core    830             298.9    222.9    181.0    29.1 ps        release partition sign-off
-tile       clk_core    279             608.1    449.7    357.8    32.5 ps        release tile sign-off
-tile       clk_ring    21              132.0    99.7     81.5     15.5 ps        release tile sign-off
+tile       clk_core    279             606.9    448.4    356.4    27.1 ps        release tile sign-off
+tile       clk_ring    21              127.8    96.1     78.2     17.2 ps        release tile sign-off
 =========  ==========  ==============  =======  =======  =======  =============  ==========================
 
-Port skew at TT and FF is 24.2 and 22.3 ps in the partition, 33.0 and 33.3 ps on the
-tile's clk_core, and 13.5 and 12.4 ps on its clk_ring. The worst register clock slew at
-TT is 34.7 ps in the partition and 49.6 ps at the tile, so no flop clock pin is over the
-60 ps limit. The whole tree's skew is 75.8 ps in the partition and 47.0 ps at the tile
+Port skew at TT and FF is 24.2 and 22.3 ps in the partition, 31.6 and 33.6 ps on the
+tile's clk_core, and 13.6 and 12.3 ps on its clk_ring. The worst register clock slew at
+TT is 34.7 ps in the partition and 50.7 ps at the tile, so no flop clock pin is over the
+60 ps limit. The whole tree's skew is 75.8 ps in the partition and 45.0 ps at the tile
 (release partition sign-off, release tile sign-off).
 
 Sign-off state
@@ -476,26 +470,31 @@ Sign-off state
 ==========================  ============================  ============================  ============================
 Figure                      Partition                     Tile                          Run
 ==========================  ============================  ============================  ============================
-setup slack, worst          +4.74 ps at SS                +8.87 ps at SS                release partition and tile
+setup slack, worst          +4.74 ps at SS                +3.12 ps at SS                release partition and tile
                                                                                         sign-off
-hold slack, worst           +0.18 ps at FF                -7.645 ps at FF (open)        release partition and tile
-                                                                                        sign-off
-flat across the hierarchy                                 setup +4.7 ps and hold        release own checks
-                                                          -19.4 ps at SS, setup
-                                                          +193.0 ps and hold -13.5 ps
-                                                          at FF (open)
+hold slack, worst           +0.18 ps at FF                +4.32 ps at FF, +11.78 ps at  release partition and tile
+                                                          TT, +21.80 ps at SS           sign-off
+flat across the hierarchy                                 setup +3.1 ps and hold        release own checks
+                                                          +19.6 ps at SS, setup
+                                                          +186.6 ps and hold +3.3 ps
+                                                          at FF
 plain SDC against sign-off  4 of 4 cases equal            4 of 4 cases equal            release own checks
-verdict                     ``SIGNOFF PASS partition: 27  ``SIGNOFF FAIL tile (not      release partition and tile
-                            passed; not applicable:       signed off): 23 passed;       sign-off
-                            lock, frozen, antenna,        failed: routing, lvs,
-                            rebuilt, levels, faults,      parasitics, slack; open: ir;
-                            record``                      not applicable: lock,
-                                                          frozen, antenna, rebuilt,
-                                                          faults, record``
+verdict                     ``SIGNOFF PASS partition: 27  ``SIGNOFF OPEN tile (not      release partition and tile
+                            passed; not applicable:       signed off): 27 passed;       sign-off
+                            lock, frozen, antenna,        open: ir; not applicable:
+                            rebuilt, levels, faults,      lock, frozen, antenna,
+                            record``                      rebuilt, faults, record``
 ==========================  ============================  ============================  ============================
 
 Each plain SDC case (setup at SS and hold at FF, in each mode) gave the same slack as
 sign-off to within 0.001 ps, against a tolerance of 1.0 ps.
+
+The tile is timed on the partition's Liberty views, whose hold arcs come from the
+partition's late arrivals and so lack its internal on-chip variation: flat timing read
+west inputs into the partitions 7.2 to 7.9 ps worse at FF than the views did. The
+tile's hold ECO therefore mends paths into the partitions on views whose hold checks it
+derates by 7%; the hand-off constraints and sign-off carry no such derate. A receiving
+team that times the tile on the views should keep that margin, or time flat.
 
 Open items
 ----------
@@ -510,47 +509,29 @@ open:
    * - Item
      - Figure
      - Run
-   * - three open nets at the tile (routing, lvs and parasitics fail)
-     - 3 of 20,910 signal nets open, left by the hold ECO and its clean-up route. In
-       ``_05458_`` the pin ``eco_hold_end_103525/A`` does not reach ``_17924_/Y``, in
-       ``_06137_`` the pin ``_12685_/A1`` does not reach ``_12683_/A1``, and in
-       ``net2839`` the pin ``hold2849/Y`` does not reach ``hold3512/A``. The three nets
-       have no or partial parasitics at every corner.
-     - release tile sign-off
-   * - hold at the tile (slack fails)
-     - -7.645 ps at FF from ``ntf_ready`` into ``u_builder.room_used[0]``, where 8 of
-       12,488 endpoints miss by 33.67 ps in all, and -0.657 ps at TT from
-       ``u_part0/cn_data[250]`` into ``chain_data[250]``, the one endpoint that misses
-       there. Both modes read the same, and hold at SS passes (+3.05 ps).
-     - release tile sign-off
    * - static IR drop at the tile in sign-off (ir, open as a fault of the tool)
      - 2.388% on VDD at ``u_part3`` and 3.4457% on VSS at ``u_part0`` (limit 1.5%),
        with each partition at 51.67 mW. Both worst points lie at x = 108.864 um, the
        middle of the partitions' 201.7 um M6 straps. The solver joins each partition's
        whole current there, so the straps' own resistance, which the partition's own
-       run signs off, is charged to the top. ``scripts/tile_ir.tcl``, which
-       spreads that current over the straps' crossings with the top's M7, stands in
-       and passes with 1.026% and 1.146% at the top's cells.
+       run signs off, is charged to the top. ``scripts/tile_ir.tcl``, which spreads
+       that current over the straps' crossings with the top's M7, stands in and passes
+       (1.028% on VDD and 1.190% on VSS at the top's cells, 0.377% and 1.028% at the crossings).
      - release tile sign-off, release own checks
    * - clock trunks off their layers (rules report)
      - Partition: 60 of 318 trunk nets, 40.20 um off M5 and M6, worst 2.92 um
        (``clknet_0_u_ntf_unit.u_entries.g_entry[23].result_clock``), 3 of them feeding
-       clock gates. Tile: 28 of 160 nets, 19.57 um off M6 and M7, worst 2.54 um
-       (``clknet_1_1__leaf_u_band2.u_stage.clk_beat``), 1 of them feeding clock gates.
+       clock gates. Tile: 34 of 160 nets, 26.44 um off M6 and M7, worst 3.62 um
+       (``clknet_2_2_0_u_fifo.g_entry[5].clk_entry``), 1 of them feeding clock gates.
      - release own checks
-   * - flat timing, hold at both corners
-     - At SS, hold -19.4 ps (TNS -1,916.7 ps), worst from ``u_part0/cn_data[250]`` into
-       the top's ``chain_data[250]`` register, with ``u_part2``'s ``cn_data`` outputs
-       into ``chain_data`` behind it. At FF, hold -13.5 ps (TNS -918.9 ps), worst from
-       ``ntf_ready`` into ``u_builder.room_used[0]``, with ``ntf_ready`` into
-       ``u_fifo`` behind it. Setup passes at both corners.
-     - release own checks
+   * - west inputs under the hold ECO's margin
+     - 63 west inputs keep under 4 ps of hold on the hold ECO's derated views (worst
+       -0.5 ps there), where no pin on their path has 20 ps of setup slack. Sign-off
+       and flat timing pass on them.
+     - release build
    * - ``make signoff`` on the release build
-     - The run at commit dc8d105 took 3,808 s and ended ``9 passed, 3 failed``. The
-       failed steps are the tile's sign-off, own-rules and own-flat. The views, the
-       partition's sign-off, own-sdc, the implementation targets, scan shift at both
-       levels, the scan ports, the tile's own drop check and the four-state reset
-       passed.
+     - The run took 4,884 s and ended ``11 passed, 1 failed``. The failed step is
+       own-rules.
      - release build
 
 Rebuilding the views
@@ -581,7 +562,6 @@ the views, runs the whole sign-off run of the partition and then of the tile, an
 the project's own checks: plain SDC against sign-off's slack, rules report,
 implementation targets, flat timing, scan shift of both levels, scan port proof, the
 tile's own drop check and the four-state reset simulation. It ends with a line
-``N passed, N failed`` and its time. In the release build its run at commit dc8d105
-took 3,808 s, 1,113 s of them for the views and the stages that it redid from the hold
-ECO on. The tile is signed off by a run that ends with ``SIGNOFF PASS`` at every level
+``N passed, N failed`` and its time. In the release build it took 4,884 s,
+1,850 s of them for the tile's stages from synthesis and the views. The tile is signed off by a run that ends with ``SIGNOFF PASS`` at every level
 and passes those checks.

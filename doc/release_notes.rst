@@ -4,19 +4,16 @@ Jerboa-CP release notes
 Release 1.0
 -----------
 
-Release 1.0 is built from commit 498f3d9 by ``make signoff`` on a clean clone, whose
-build folder started as a copy of the folder in which the tile had been rebuilt at that
-commit's files (Routing of both levels, eighth pass). Every stage of both levels
-matched, and the partition's databases are byte for byte those of the clean build of
-commit f1d6897. ``make signoff`` also writes the hand-off set (``make handoff``), runs
-the whole sign-off of the partition and of the tile and the project's own checks.
-``signoff run --release`` then ran on each level. The partition is signed off. The tile
-is not: its whole run is OPEN on hold at FF (-3.878 ps, two endpoints of ntf_ready) and
-on its static drop, which stays open as a tool item; under the release bars both fail.
-
-The sections below that name commit dc8d105 describe the seventh pass's build and
-have not been brought up to the eighth pass; the eighth pass's figures are in the
-README and in Routing of both levels, eighth pass.
+Release 1.0 is built from commit 479f50f (Routing of both levels, ninth pass): the
+partition by ``make partition-route partition-abstract`` on a clean clone of commit
+29e4545 from an empty build folder, then ``make signoff`` in the same clone at commit
+479f50f, which changes no input of a partition stage and built the tile from synthesis.
+The partition's databases and views are byte for byte those of the eighth pass.
+``make signoff`` also writes the hand-off set (``make handoff``), runs the whole
+sign-off of the partition and of the tile and the project's own checks. ``signoff run
+--release`` then ran on each level. The partition is signed off. The tile is not: its
+whole run is OPEN on its static drop alone, which stays open as a tool item, and under
+the release bars that item fails.
 
 What is delivered
 ~~~~~~~~~~~~~~~~~
@@ -47,15 +44,29 @@ Verdicts
 =====================================  ===============================================
 Run                                    Verdict
 =====================================  ===============================================
-``make signoff``                       9 passed, 3 failed (3,808 s)
+``make signoff``                       11 passed, 1 failed (4,884 s)
 partition, whole run                   SIGNOFF PASS partition: 27 passed
-tile, whole run                        SIGNOFF FAIL tile (not signed off): 23 passed;
-                                       failed: routing, lvs, parasitics, slack; open:
-                                       ir
+tile, whole run                        SIGNOFF OPEN tile (not signed off): 27 passed;
+                                       open: ir
 partition, ``--release``               SIGNOFF PASS partition: 28 passed
-tile, ``--release``                    SIGNOFF FAIL tile (not signed off): 24 passed;
-                                       failed: routing, ir, lvs, parasitics, slack
+tile, ``--release``                    SIGNOFF FAIL tile (not signed off): 28 passed;
+                                       failed: ir
 =====================================  ===============================================
+
+Changes since the seventh pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The hold ECO at the tile times each corner and mode in a session of its own, as
+  sign-off does, and mends what those views read.
+- It chooses its buffer pin again in each round, walking the worst hold path back by
+  pin slack, and judges setup by the views' own setup slack; the two ntf_ready
+  endpoints that missed hold at FF in the eighth pass now pass.
+- Its views derate the partition view's hold checks by 7%, for the partition's internal
+  on-chip variation that the view's hold arcs lack; the constraints give the
+  partition's arcs an early delay derate of 0.89.
+- No stage ends with a net left without wire (flow/route_check.tcl).
+- Flat timing across the hierarchy counts the tile's port budgets from the top's own
+  registers, as sign-off does.
 
 Changes since the sixth pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -74,11 +85,10 @@ Changes since the sixth pass
 Open in this release
 ~~~~~~~~~~~~~~~~~~~~
 
-- Three open nets at the tile (_05458_, _06137_, net2839), left by the hold ECO's and
-  the clean-up stage's detailed routes.
-- Hold at the tile: -7.65 ps at FF on ntf_ready into u_builder.room_used[0], and
-  -0.66 ps at TT on u_part0/cn_data[250] into chain_data[250].
-- Hold in the flat timing across the hierarchy: -19.4 ps at SS and -13.5 ps at FF.
 - Static IR drop at the tile in sign-off (2.388% VDD, 3.4457% VSS), a tool item: sign-off
-  joins each partition's current at the middle of its M6 straps. The own check passes.
-- Clock trunks off their layers at both levels after three attempts.
+  joins each partition's current at the middle of its M6 straps. The own check passes
+  (1.028% VDD and 1.190% VSS at the top's cells).
+- Clock trunks off their layers at both levels after three attempts (partition 60 of
+  318 nets, 40.20 um; tile 34 of 160 nets, 26.44 um).
+- 63 west inputs of the tile stay under the hold ECO's 4 ps margin on its derated views
+  (worst -0.5 ps there); sign-off and flat timing pass on them.

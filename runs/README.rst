@@ -65,6 +65,9 @@ f1d6897  tile       8           global route           stopped                  
 dc8d105  tile       8           routed, sign-off       +8.87      0          -7.65      0         0     18,207     3,400
 498f3d9  tile       8           global route           -1.50      0          +3.24      0         n/a
 498f3d9  tile       8           routed, sign-off       +3.26      0          -3.88      0         0     20,204     3,536
+29e4545  partition  8           routed, sign-off       +4.74      0          +0.18      0         0     36,219     5,877
+479f50f  tile       8           global route           -1.50      0          +3.24      0         n/a
+479f50f  tile       8           routed, sign-off       +3.12      0          +4.32      0         0     21,427     3,625
 =======  =========  ==========  =====================  =========  =========  =========  ========  ====  =========  ======================
 
 The 88859ce lines are the first pass through the clock tree and routing
@@ -126,6 +129,12 @@ open nets.
 The 498f3d9 lines are the eighth pass (runs/routing.rst): the tile rebuilt from its
 global placement on the seventh pass's partition, whose databases it kept byte for
 byte. The tile's cell count is the top's, from scripts/check_implementation.py.
+
+The 29e4545 and 479f50f lines are the ninth pass (runs/routing.rst), the release build:
+the partition built from an empty build folder at commit 29e4545, byte for byte the
+eighth pass's, and the tile built from synthesis at commit 479f50f in the same clone.
+Its global route wrote the same database as the eighth pass's, and its routed line is
+from the whole sign-off run, with hold at its worst corner (FF).
 
 Records:
 

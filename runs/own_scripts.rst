@@ -1,6 +1,42 @@
 Own scripts
 ===========
 
+Ninth pass, release build
+-------------------------
+
+The project's own checks ran in `make signoff` on the release build (commit 479f50f,
+runs/routing.rst, ninth pass): ``11 passed, 1 failed`` in 4,884 s, of which 1,850 s
+built the tile from synthesis and wrote the views.
+
+======================================  ===========================================================
+Script                                  Result
+======================================  ===========================================================
+scripts/check_rules.py                  FAIL on clock trunks at both levels (partition 60 of 318
+                                        nets, 40.20 um, worst 2.92 um; tile 34 of 160 nets, 26.44
+                                        um, worst 3.62 um); padding and reserved M7 tracks PASS
+scripts/check_implementation.py         PASS, 7 targets met (SLVT 5.9% partition, 11.4% top of
+                                        21,427 cells, 6.6% tile of 166,303)
+scripts/flat_timing.tcl                 PASS, port budgets from the top's registers: slow corner
+                                        setup +3.1 ps, hold +19.6 ps; fast corner setup +186.6
+                                        ps, hold +3.3 ps
+scripts/scan_shift.sh                   PASS at both levels (8,639 and 39,958 scan flops; the
+                                        tile in 1,436 s)
+scripts/check_scan_ports.py             PASS, 9 ports, 9 SE drivers through 29 buffers and
+                                        inverters to scan_en
+scripts/tile_ir.tcl                     PASS, top's cells 1.028% VDD and 1.190% VSS, crossings
+                                        0.377% and 1.028%
+scripts/handoff_check_sdc.py            PASS, 8 of 8 cases equal to sign-off's slack
+scripts/fourstate_reset.sh              PASS
+flow/route_check.tcl                    ROUTE PASS in the tile's ECO, clean-up and final stages
+======================================  ===========================================================
+
+The flat check's earlier port budgets took the mean over every register of the flat
+netlist, the partitions' 34,556 included. With them the eighth pass's tile read hold
++1.4 ps at the slow corner and +2.6 ps at the fast one; with the top's own mean the tile
+of commit 29e4545, before the hold ECO's derated views, read +19.6 ps and -3.86 ps
+(runs/routing.rst, ninth pass). With the fast corner's reference file cut to a bare
+clock name the check failed (runs/checks.rst).
+
 Eighth pass, release build
 --------------------------
 
@@ -159,7 +195,7 @@ scripts/scan_shift.sh tile              SCAN PASS, 9 chains hold all 39,958 scan
 ======================================  ===========================================================
 
 Own scripts on the tile's third routed pass
-------------------------------------------
+-------------------------------------------
 
 Run on the tile of the third routed pass (runs/routing.rst), built at commit b8f6d75,
 and the partition's third pass, in a second work tree whose build folder held them.

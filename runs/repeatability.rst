@@ -26,7 +26,7 @@ What the step gave and what leaving it out costs, from the same runs and a globa
 of each level from the new clock-tree database (12 threads):
 
 ====================================  ======================  ======================
-Figure                                with optimize_mirroring without it
+Figure                                with mirroring          without it
 ====================================  ======================  ======================
 partition HPWL after detailed         202,806 um (1.2% less   205,347 um
 placement                             after 8,983 mirrored)
@@ -80,3 +80,33 @@ Level      File                         SHA-256, the same in both runs
 =========  ===========================  ================================================================
 partition  DEF of cts.odb               024ae5693714f1c07eb3581fe24fa4af031a6e41302ea56e3447f75d419b2c69
 =========  ===========================  ================================================================
+
+Ninth pass: the release build against earlier builds
+----------------------------------------------------
+
+The release build (runs/routing.rst, ninth pass) built the partition from an empty
+folder at commit 29e4545 and the tile from synthesis at commit 479f50f, 12 threads a
+stage. Its partition matches the eighth pass's, and its tile matches, stage for stage,
+both the eighth pass's tile (up to the stages that the ninth pass changed) and a second
+build of the same files in another folder, whose tile stages from the hold ECO on were
+run by hand at commit 479f50f's scripts on a copy of the eighth pass's stages:
+
+=========  ==========================  ==========================  ================================================================
+Level      File                        Same as                     SHA-256
+=========  ==========================  ==========================  ================================================================
+partition  final.odb                   eighth pass                 a3b0e3a5db825b155c8031270eac5ce59e2064af860c8e78de45e630af766e52
+partition  final.def                   eighth pass                 889eb8f154c13295353c1c80dc27c6f0aceec405167efd0232c9d1a309782956
+partition  jcp_partition_slow.lib      eighth pass                 65b6947b30eda56c3bd930c02703b66b4f981239d3630789b7f9f37b5acfeccf
+partition  jcp_partition_typical.lib   eighth pass                 bc29f3d5cb28ec151e28ee9049f3976d57fa6380449630c7daafbbb320d528b6
+partition  jcp_partition_fast.lib      eighth pass                 93cfbbffe7484f73561c40d87ab6d8abf6596d85278a6ac63eec7ebb16217a70
+tile       cts.odb                     eighth pass, second build   b3749fc68fd352b2e193e1d06d08c6882eea9eb378de9ef3bdf099f837cfc5ef
+tile       groute.odb                  eighth pass, second build   021a3644fa2b861c2d84b849be081953a03213c49fa569a39301ac46ed5fef16
+tile       routed.odb                  eighth pass, second build   6bff3cb15e417d3fe90f1b2d420e1eb814f792603173ebd17c62877742027e14
+tile       eco_vt.odb                  eighth pass, second build   a7fccdfec4cd6c02f4b290c46f05d655182409e856ee320dc77dd5b07fd38891
+tile       eco_hold.odb                second build                c053c1c936640e3258544be11c1668f0e03c28eae9f022a2f1e2254a9cc7272d
+tile       final.odb                   second build                9f1e3acbf25fd888f962b03095853e8030357e1a842965ae090959915a5b8498
+=========  ==========================  ==========================  ================================================================
+
+The tile's SDC changed between the eighth and ninth passes only by the port reference
+hook that the flat check uses, which the flow never sets, and every tile stage up to
+the threshold-voltage swaps wrote the same database.

@@ -14,42 +14,43 @@ hold-off and sends notification frames on one 256-bit stream. Settings arrive ov
 
 ![Routed tile](runs/tile_routed.png)
 
-The partition is signed off: its whole sign-off run on the eighth pass's release build
-ends ``SIGNOFF PASS partition: 27 passed``. The tile is not. Its run ends ``SIGNOFF OPEN
-tile (not signed off): 26 passed; open: ir, slack``: hold misses by 3.878 ps at FF on two
-endpoints of ntf_ready, and its static drop stays a 'tool:' row (see Status). Both are
-on signoff/pending.
+The partition is signed off: its whole sign-off run on the ninth pass's release build
+ends ``SIGNOFF PASS partition: 27 passed``. The tile is not, on one item only. Its run
+ends ``SIGNOFF OPEN tile (not signed off): 27 passed; open: ir``: setup and hold pass in
+both modes at all three corners, and its static drop stays a 'tool:' row (see Status),
+which is on signoff/pending.
 
 Targets and results
 -------------------
 
-Figures are from the release build (runs/routing.rst, eighth pass): `make signoff` on a
-clean clone of commit 498f3d9, whose build folder started as a copy of the folder in
-which the tile had been rebuilt at that commit's files. Every stage of both levels
-matched; the partition's databases are byte for byte those of the clean build of commit
-f1d6897. Both levels ran 12 threads a stage. Slack is sign-off's, with extracted
+Figures are from the release build (runs/routing.rst, ninth pass): the partition built
+by `make partition-route partition-abstract` on a clean clone of commit 29e4545 from an
+empty build folder, then `make signoff` in the same clone at commit 479f50f, which
+changes no input of a partition stage and built the tile from synthesis. The
+partition's final database and timing views are byte for byte those of the eighth
+pass. Both levels ran 12 threads a stage. Slack is sign-off's, with extracted
 parasitics.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C | 943 ps | partition: setup +4.74 ps, hold +0.18 ps (FF); tile: setup +3.26 ps, hold -3.88 ps (FF, ntf_ready into u_builder.room_used[0] and u_fifo.count[3], 2 of 12,488 endpoints), +3.67 ps at TT, both modes; flat across the hierarchy (scripts/flat_timing.tcl): setup +3.3 ps and hold +1.4 ps at SS, setup +176.9 ps and hold +2.6 ps at FF | partition met; tile hold missed at FF; flat met |
+| clk_core at SS, 0.63 V, 100 C | 943 ps | partition: setup +4.74 ps, hold +0.18 ps (FF); tile: setup +3.12 ps, hold +4.32 ps (FF), +11.78 ps at TT, +21.80 ps at SS, both modes; flat across the hierarchy (scripts/flat_timing.tcl, port budgets from the top's registers): setup +3.1 ps and hold +19.6 ps at SS, setup +186.6 ps and hold +3.3 ps at FF | met at both levels and flat |
 | descriptor latency | exactly 10 cycles | 10 to 10 (bench) | met |
 | throughput | 4 descriptors per cycle per tile | 4.000 (bench) | met |
 | notification stream | at most one frame per 3 cycles | 0.333 frames per cycle sustained (bench) | met |
 | queues per partition | 8 to 24 | 8, chosen from the cell count (runs/num_queues.rst) | met |
 | cells per partition | about 24,000 | 33,237 synthesized, 36,219 placed | over the estimate, see runs/num_queues.rst |
-| cells at the top | about 12,000 | 20,204 routed (scripts/check_implementation.py) | over the estimate: the eighth pass's hold ECO added 1,399 buffers, 1,372 of them on the west inputs into the partitions; synthesis alone gives the top 13,400 cells, 5,402 of them scan flops, three quarters of those in the 12-beat frame FIFO (3,084 bits) and the four 256-bit frame chain stages (1,024); the fifth pass's routed top added 2,138 port buffers, 1,279 clock tree cells, 709 repair buffers, 319 hold buffers and 30 tie cells to them |
-| cells in the tile | about 108,000 | 165,080 routed (scripts/check_implementation.py) | over the estimate |
+| cells at the top | about 12,000 | 21,427 routed (scripts/check_implementation.py) | over the estimate: the ninth pass's hold ECO put in or resized 2,626 cells, nearly all of them buffers on the west inputs into the partitions, whose hold it mends with a margin for the partition view's missing internal on-chip variation; synthesis alone gives the top 13,400 cells, 5,402 of them scan flops, three quarters of those in the 12-beat frame FIFO (3,084 bits) and the four 256-bit frame chain stages (1,024); the fifth pass's routed top added 2,138 port buffers, 1,279 clock tree cells, 709 repair buffers, 319 hold buffers and 30 tie cells to them |
+| cells in the tile | about 108,000 | 166,303 routed (scripts/check_implementation.py) | over the estimate |
 | SRAM macros | 22 | 22 (5 per partition, 2 at the top) | met |
 | partition utilization at the floorplan | 53% | 52.6% at the floorplan | met at the floorplan |
 | die area | partition at most 15,856 um2, tile at most 85,933 um2 | partition 203.904 x 77.760 um (15,856 um2), tile 247.104 x 347.760 um (85,933 um2), fixed in the floorplan | met |
 | tile outline | 1.4:1, channels at most 12 um | 1.407, 8.64 um channels | met |
 | clock skew and insertion delay | balanced trees; port registers within 5% or 30 ps of the mean; clock slew at most 60 ps | partition: port skew 29.1 ps at SS (limit 47.15 ps), clock slew 34.7 ps at TT; tile: port skew 27.1 ps at SS on clk_core, clock slew 50.7 ps at TT | met |
-| manufacturability rules | zero violations on the routed database | padding and M7 tracks clean at both levels; clock trunks partly off their layers (partition 60 of 318 nets, 40.20 um, worst 2.92 um; tile 34 of 160 nets, 26.44 um, worst 3.62 um) | missed after three attempts |
-| static IR drop | 1.0% partition, 1.5% top, 2.5% end to end | partition 0.945% VDD, 0.873% VSS (sign-off); tile in sign-off 2.388% VDD and 3.4457% VSS at the partitions' supply terminals; own check with the partitions' current over their strap crossings 1.028% VDD and 1.190% VSS at the top's cells, 0.377% and 1.025% at the crossings; end to end, with the partition's own figures, 1.32% VDD and 1.90% VSS | partition met; tile met by the own check, open in sign-off (tool: row) |
+| manufacturability rules | zero violations on the routed database | padding and M7 tracks clean at both levels; clock trunks partly off their layers (partition 60 of 318 nets, 40.20 um, worst 2.92 um; tile 34 of 160 nets, 26.44 um, worst 3.62 um; the same in the eighth and ninth passes) | missed after three attempts |
+| static IR drop | 1.0% partition, 1.5% top, 2.5% end to end | partition 0.945% VDD, 0.873% VSS (sign-off); tile in sign-off 2.388% VDD and 3.4457% VSS at the partitions' supply terminals; own check with the partitions' current over their strap crossings 1.028% VDD and 1.190% VSS at the top's cells, 0.377% and 1.028% at the crossings; end to end, with the partition's own figures, 1.32% VDD and 1.90% VSS | partition met; tile met by the own check, open in sign-off (tool: row) |
 | coverage | 90% of lines and branches | partition 99.1% / 98.6%, tile 99.5% / 98.9% | met |
 | mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95%, tile 90% (27 of 30) and 100% (20 of 20) | met |
-| sign-off | SIGNOFF PASS at every level | partition PASS; tile OPEN (hold at FF, ir) | partition signed off, tile not |
+| sign-off | SIGNOFF PASS at every level | partition PASS; tile OPEN (ir, a tool: row) | partition signed off, tile not |
 
 Status
 ------
@@ -61,21 +62,25 @@ constraints by mode, and the team's flow from RTL to GDS with a stage database e
 ECO stages and a clean-up route on the routed database, fill and extraction, GDS, the
 partition's abstract with one timing view per corner), the hand-off set (`make
 handoff`, notes in doc/handoff.rst) and `make signoff`. The outlines are fixed at the
-frozen figures, and the build repeats: the partition built from an empty folder and the
-partition rebuilt in a second clone give byte-identical final databases, and two runs
-of the new clock-tree stage wrote the same DEF (runs/repeatability.rst). The partition
-is signed off. Its clock tree now keeps every leaf driver within about 30 um of its
+frozen figures, and the build repeats: the release build's partition, built from an
+empty folder, and the eighth pass's give byte-identical final databases and views, and
+its tile, built from synthesis, matches a second build of the same files stage for
+stage through the final database (runs/repeatability.rst). The partition
+is signed off. Its clock tree keeps every leaf driver within about 30 um of its
 registers (flow/clock_leaves.tcl), which took the worst flop clock slew from 69.0 ps to
-34.7 ps. In the release build the tile's sign-off run passes everything but hold at FF
-and its drop: setup in both modes at all three corners, hold at SS and TT, routing with
-no open net, LVS, parasitics, clocks, DRC, equivalence, gate-level simulation, mutants
-and its levels check. The hold ECO mends what sign-off's own per-corner views read
-(flow/hold_view.tcl), the partition's view carries an early derate that matches flat
-timing, and no stage ends with a net left without wire (flow/route_check.tcl). The own checks pass the scan shift of both levels (8 chains of 8,639 flops,
-9 of 39,958), the scan port proof, the implementation targets, the tile's own drop
-check, flat timing across the hierarchy, the four-state reset simulation and the plain
-hand-off SDC check; the rules report fails (see Open). `make signoff` took 2,712 s in
-the clone and ended ``11 passed, 1 failed`` (own-rules).
+34.7 ps. In the release build the tile's sign-off run passes everything but its drop:
+setup and hold in both modes at all three corners, routing with no open net, LVS,
+parasitics, clocks, DRC, equivalence, gate-level simulation, mutants and its levels
+check. The hold ECO mends what sign-off's own per-corner views read
+(flow/hold_view.tcl), chooses its buffer pins again each round by the views' own setup
+slack, and derates the partition view's hold checks by 7% for the internal on-chip
+variation that the view lacks, so that flat timing passes too; no stage ends with a net
+left without wire (flow/route_check.tcl). The own checks pass the scan shift of both
+levels (8 chains of 8,639 flops, 9 of 39,958), the scan port proof, the implementation
+targets, the tile's own drop check, flat timing across the hierarchy with the tile's
+port budgets from the top's own registers, the four-state reset simulation and the
+plain hand-off SDC check; the rules report fails (see Open). `make signoff` took
+4,884 s in the clone and ended ``11 passed, 1 failed`` (own-rules).
 
 RTL freeze is declared at commit 309638f. The RTL itself last changed at commit
 ccae0e7, and no later commit touches rtl/. Coverage runs in CI (`make ci-function`).
@@ -86,41 +91,47 @@ ports in shift mode only and scan_en = 0 keeps SI out of every flop there (hold 
 checked in both modes). scripts/check_scan_ports.py proves that reach on the netlists
 (runs/own_scripts.rst).
 
-Open (signoff/pending, runs/routing.rst, eighth pass):
+Open (signoff/pending, runs/routing.rst, ninth pass):
 
-- Hold at the tile: -3.878 ps at FF on ntf_ready into u_builder.room_used[0] and -1.741
-  ps into u_fifo.count[3] (2 of 12,488 endpoints, both modes). Every pin on the short
-  path into u_fifo.count[3] has under 20 ps of setup slack, so the hold ECO put no
-  buffer there; the ECO keeps an endpoint's buffer pin from its first round, and its
-  three buffers in front of _19221_/B1 mended one of the two short branches into
-  u_builder.room_used[0].
-- Own flat check: its port budgets take the mean clock arrival over every register,
-  the partitions' included, while the tile's take it over the top's registers. It
-  passes on this build, but is not the tile's budget.
-- The tile's static drop in sign-off (a 'tool:' row, tried again on both rebuilt tiles): 2.388%
-  VDD and 3.4457% VSS at the partitions' supply terminals. Sign-off joins each
-  partition's current at the middle of each of its M6 straps; scripts/tile_ir.tcl with
-  TILE_IR_PARTITION_CURRENT=centres reproduces that figure, and with the current over
-  the strap crossings it passes (runs/own_scripts.rst).
+- The tile's static drop in sign-off (a 'tool:' row, tried again on every rebuilt tile,
+  the last time with signoff 1.6d): 2.388% VDD and 3.4457% VSS at the partitions'
+  supply terminals. Sign-off joins each partition's current at the middle of each of
+  its M6 straps; scripts/tile_ir.tcl with TILE_IR_PARTITION_CURRENT=centres reproduces
+  that figure, and with the current over the strap crossings it passes
+  (runs/own_scripts.rst).
 - Clock trunks off their layers at both levels, after three different attempts (lifted
   guides, widened guides, a second route of the trunks alone), with the cause read
   (runs/routing.rst, clock trunks, third attempt).
+- 63 west inputs of the tile keep under 4 ps of hold on the hold ECO's derated view
+  (worst -0.5 ps there), where no pin on their path has 20 ps of setup slack. Sign-off
+  and flat timing pass on them (+4.32 ps and +3.3 ps at FF, the worst endpoints of
+  each), but the margin that the derate stands for is not there in full.
+- The derate of 7% on the partition view's hold checks was set from 18 west inputs
+  (runs/routing.rst, ninth pass) and is not measured on the partition's other inputs;
+  flat timing, which passes, covers them.
+- The tile's top tree is balanced to the partition's latest register rather than its
+  mean. In flat timing at FF of the tile of commit 29e4545, before the derated hold
+  ECO, the worst west input's capture register in u_part1 was clocked at 387.9 ps on
+  its late path, against 333.3 ps on the early path of the port reference register
+  (runs/routing.rst, ninth pass); by that reading of the path, this is why the west inputs need
+  so many hold buffers. The tree is not changed.
 
 Release 1.0
 -----------
 
-Release 1.0 is the release build of commit 498f3d9 described above; doc/release_notes.rst
-lists what it holds. Its verdicts, word for word from the runs (runs/release.rst):
+Release 1.0 is the release build of commit 479f50f described above (the partition built
+at commit 29e4545, whose partition inputs are the same); doc/release_notes.rst lists
+what it holds. Its verdicts, word for word from the runs (runs/release.rst):
 
-- `make signoff`: ``11 passed, 1 failed`` in 2,712 s, the failed step being own-rules.
+- `make signoff`: ``11 passed, 1 failed`` in 4,884 s, the failed step being own-rules.
 - the partition's whole run: ``SIGNOFF PASS partition: 27 passed; not applicable: lock,
   frozen, antenna, rebuilt, levels, faults, record``
-- the tile's whole run: ``SIGNOFF OPEN tile (not signed off): 26 passed; open: ir,
-  slack; not applicable: lock, frozen, antenna, rebuilt, faults, record``
+- the tile's whole run: ``SIGNOFF OPEN tile (not signed off): 27 passed; open: ir; not
+  applicable: lock, frozen, antenna, rebuilt, faults, record``
 - `signoff run --release` on the partition: ``SIGNOFF PASS partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``
-- `signoff run --release` on the tile: ``SIGNOFF FAIL tile (not signed off): 27 passed; failed: ir, slack; not applicable: lock, frozen, antenna, rebuilt, faults``
+- `signoff run --release` on the tile: ``SIGNOFF FAIL tile (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, faults``
 
-CI (`.ci/run` with an empty HOME) passed on a clean clone of commit 498f3d9 in 1,247 s.
+CI (`.ci/run` with an empty HOME) passed on a clean clone of commit 479f50f in 692 s.
 
 The partition is signed off, under the release bars too. The tile is not: its ir row
 is open, so its release verdict is not PASS.
@@ -133,9 +144,9 @@ vectors match their generator, runs the four-state reset simulation, runs the
 sign-off command's lock, design, bench, coverage and mutant checks at both levels,
 takes the partition through global placement with the flow's own checks, and runs
 the sign-off command's early checks at both levels. It ends with a line
-`N passed, N failed`. On a clean clone of commit 498f3d9, with an empty HOME, it
-passed in 1,247 s (5 steps, beside a `make signoff` run) on a 15-core machine, most of it in the early check of the
-tile, which needs the partition's placed abstract and the tile's synthesis. The early
+`N passed, N failed`. On a clean clone of commit 479f50f, with an empty HOME, it passed in 692 s (5 steps) on a 15-core machine:
+260 s in the early checks, whose tile check needs the partition's placed abstract and
+the tile's synthesis, 239 s in the function checks and 187 s in the flow. The early
 check takes that abstract from the placed partition (ABSTRACT_SOURCE=placed), so CI
 never routes.
 
