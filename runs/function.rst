@@ -58,20 +58,62 @@ partition                  29 of 30        19 of 20          99.1% lines, 98.6% 
 =========================  ==============  ================  ==========
 
 The figures are from the working tree of commit 70666da and again, unchanged, from
-`make ci-function` on a clean clone of commit 309638f.
+`make ci-function` on a clean clone of commit 309638f, and again from the sign-off
+command's bench, coverage and mutant checks alone on the sketch vectors described below.
 
-Five survivors remain, and we believe that no test at the ports can catch them:
+Valid bits and partition 0's row collisions
+-------------------------------------------
 
-- the top bit of the 32-bit FRAMES_HELD counter, which needs 2^31 held-off frames,
-- the sketch macros' read enable stuck at 1, which only adds reads in idle cycles
-  whose data is never used,
-- a hash bit of one row inverted for every key, which moves every word of that row
-  alike,
-- the header store's chip enable stuck at 1, which repeats the last access while the
-  port is idle and so writes the same data again or reads into nothing,
-- the entries' result write stuck at 1, since the result index is reloaded every
-  cycle from the lowest free entry and so never names a busy entry.
+Until this change the sketch case drove the row collisions (keys that meet a partner in
+one row each) in partitions 1 to 3 only. A sweep of hand-made faults in a scratch copy of
+the RTL, each making one hash bit of one row follow a wrong key bit, caught every fault in
+partitions 1 to 3 and none of the 16 in partition 0. The collisions now run in all four
+partitions, each round inside one of partition 0's 64-cycle epochs.
 
-None of these was proved equivalent by a tool. The catch of the row 3 valid bit
-depends on the exact number of writes before the read, so a change of partition 0's
-sketch traffic can lose it.
+That change cost one catch. The partition's mutant run then read a new survivor::
+
+    survivor 29 (all): g_row[3].u_row.word_valid[54] inverted in 'or', in the logic of
+    g_row[3].u_row.word_valid (Yosys's $or, pin A, bit 54 of 128)
+
+With pin A of that OR inverted, a write to word 54 still sets its valid bit, but each write
+to any other word flips it, so the old catch depended on whether an odd or even number of
+writes came before the read. The sketch case now ends with a sweep of every word in every
+row of all four partitions: a key on word w in all four rows, a key on word w + 1, an idle
+cycle and the first key again, with HEAVY_THRESHOLD at 2. The true count marks the repeat
+heavy; a valid bit flipped by the second write drops it to one. The generator solves the
+H3 equations for each key (the word bits of the four rows have rank 28) and checks that
+the model marks every repeat heavy.
+
+The same hand-made fault (row 3, word 54, in all four partitions) fails the new vectors
+with ``MISMATCH core edge 3306 desc_out_mark[0] expected 80 seen 00`` and passes the old
+ones. Swept over every partition, row and word (2,048 faults), all fail the new vectors
+and 54 failed the old ones. Sign-off's bench, coverage and mutant checks on the new
+vectors read:
+
+=========  ==============  ================  ============================  =====================
+Run        Mutants         Control mutants   Coverage                      Survivors
+=========  ==============  ================  ============================  =====================
+tile       27 of 30        20 of 20          99.5% lines, 98.9% branches   12, 17, 19
+partition  29 of 30        19 of 20          99.1% lines, 98.6% branches   13, 108 (control)
+=========  ==============  ================  ============================  =====================
+
+Remaining survivors
+-------------------
+
+Five survivors remain, and we found no test at the ports that can catch them:
+
+- the top bit of the 32-bit FRAMES_HELD counter (survivor 12). The register is read-only,
+  resets to 0 and rises at most once a cycle, so bit 31 needs 2^31 cycles, and the bench
+  may not preload a register inside the design, whose name the netlist runs lack;
+- the sketch macros' read enable stuck at 1 (survivor 17), which only adds reads in
+  cycles where stage 2 holds no descriptor; stage 3 takes the data only behind a real read;
+- one constant input of a row's hash inverted (survivor 19). In the mutated netlist the
+  input is a constant 0 that Yosys folded from a zero bit of the matrix, so the mutant
+  XORs the same bit into row 2's word address for every key. That relabels the words one
+  to one on every read, write and bypass compare, and no count changes;
+- the header store's chip enable stuck at 1 (survivor 13), which repeats the last access
+  while the port is idle and so writes the same data again or reads into nothing;
+- the entries' result write stuck at 1 (control survivor 108), since the result index is
+  reloaded every cycle from the lowest free entry and so never names a busy entry.
+
+None of these was proved equivalent by a tool.
