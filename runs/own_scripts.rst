@@ -377,6 +377,43 @@ specification. Adding the worst points is conservative, since they do not lie at
 With TILE_IR_PARTITION_CURRENT=centre (a misspelt mode) the check fails with
 ``TILE IR FAIL: TILE_IR_PARTITION_CURRENT is centre, not crossings or centres``.
 
+The tile's grid at the partitions' strap middles
+------------------------------------------------
+
+Since the sign-off solver takes each partition's current in at its straps' middles, all
+on the line x = 108.864 um, we tried grids that are stronger there, to see whether the
+tile can pass that model within the kit's rules. scripts/tile_ir_grid.tcl (not part of
+the flow) rebuilds the tile's grid on a copy of the routed tile of commit 1afc754, with
+signal wires and obstructions removed, and scripts/tile_ir.tcl then reads it in both
+modes. With no change it gives the built grid's figures exactly. Its settings add M7
+bundles on the groups of four tracks either side of the VDD bundle over the middles
+(EXTRA_GROUPS, VSS on odd groups and VDD on even), and move the M8 straps onto the
+partitions' strap pairs (M8_PITCH 5.4 um):
+
+==========================================  ==========  ==========  ==========  ==========
+Trial grid                                  VDD centre  VSS centre  VDD cells   VSS cells
+==========================================  ==========  ==========  ==========  ==========
+as built                                    2.388%      3.446%      0.999%      1.117%
+4 groups a side                             1.590%      1.930%      1.000%      1.116%
+8 groups a side                             1.512%      1.811%      0.999%      1.116%
+8 groups, M8 on the pairs, 1.0 um apart     1.505%      2.036%      1.159%      1.133%
+12 groups, M8 on the pairs, 1.0 um apart    1.497%      2.001%      1.160%      1.132%
+8 groups, M8 on the pairs, 0.16 um apart    1.308%      1.656%      1.107%      1.007%
+==========================================  ==========  ==========  ==========  ==========
+
+The first two columns are the ``centres`` mode at the partitions' terminals and the last
+two the top's cells in the same run; the limit is 1.5% for all. The extra bundles take
+the current off the strap at once, which removes the 2.7 um of VSS strap that the built
+grid charges. The rest of the drop lies in the M7 wire up to the nearest M8 strap of the
+net and in the M8 run east and west to the bump columns, since the middles lie 11 um from
+the VSS bumps at x = 80 and 120 um, and the south straps of u_part3 lie 32 um below the
+first VSS bump row. Putting an M8 strap of each net over its own M6 strap would remove the
+M7 wire, but the pair's straps are 0.384 um apart, and M8.S.8 of the kit's deck wants
+1.0 um between long M8 edges; only the last trial, which breaks that rule, comes near. No
+trial within the rules meets 1.5% on VSS, so the grid is left as built and the row stays
+a tool: row. A trial with six M9 straps a column lost most of its VSS straps in pdngen
+without a message and is not counted.
+
 Plain hand-off SDC against sign-off's slack
 -------------------------------------------
 
