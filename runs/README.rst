@@ -68,6 +68,8 @@ dc8d105  tile       8           routed, sign-off       +8.87      0          -7.
 29e4545  partition  8           routed, sign-off       +4.74      0          +0.18      0         0     36,219     5,877
 479f50f  tile       8           global route           -1.50      0          +3.24      0         n/a
 479f50f  tile       8           routed, sign-off       +3.12      0          +4.32      0         0     21,427     3,625
+1afc754  partition  8           routed, sign-off       +4.74      0          +0.18      0         0     36,219     5,877
+1afc754  tile       8           routed, sign-off       +3.12      0          +4.32      0         0     21,427     3,625
 =======  =========  ==========  =====================  =========  =========  =========  ========  ====  =========  ======================
 
 The 88859ce lines are the first pass through the clock tree and routing
@@ -78,6 +80,9 @@ and for the routed line it is sign-off's, with hold at its worst corner (FF). Th
 column counts the detailed router's own markers; sign-off's checks of the routed
 partition are listed in runs/routing.rst. Area there is the standard cells' area from
 sign-off, without fill.
+
+The 1afc754 lines are the release build repeated from an empty folder on a second machine
+(runs/repeatability.rst), with the same databases and figures.
 
 The ddd4ea0 lines are the second pass of the partition and the tile's first routed
 pass (runs/routing.rst). The tile's lines start from its placement of commit 782a7eb

@@ -414,6 +414,32 @@ trial within the rules meets 1.5% on VSS, so the grid is left as built and the r
 a tool: row. A trial with six M9 straps a column lost most of its VSS straps in pdngen
 without a message and is not counted.
 
+West inputs in flat timing
+--------------------------
+
+`make own-flat` on the routed tile of commit 1afc754, built on a second machine, ended
+``FLAT PASS: setup and hold met at the slow and fast corners``, with ``corner fast: PASS,
+setup WNS 186.6 ps, TNS 0.0 ps, hold WNS 3.3 ps, TNS 0.0 ps``. Its worst fast-corner hold
+path (build/flat/fast_hold.rpt) is a west input, and its two clock paths share only the
+clock port:
+
+::
+
+    Startpoint: hdr_in_data[30] (input port clocked by clk_core)
+    Endpoint: u_part0/header1[30]$_DFF_P_
+       1.44  333.32 ^ u_fifo.g_entry[0].beat[206]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+      16.67  207.46 ^ clkbuf_partition_feed_7/Y (BUFx12f_ASAP7_75t_L)
+      17.69  333.94 ^ u_part0/u_gate_header.u_icg/GCLK (ICGx1_ASAP7_75t_L)
+       0.21  385.29 ^ u_part0/header1[30]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+               3.32   slack (MET)
+
+The launch side is the port reference register on its early path (derate 0.95) and the
+capture side the header register on its late path (1.05). Taken back to nominal, the
+reference is clocked at about 350.9 ps and the header register at 366.9 ps, so the 52.0
+ps between them is about 36 ps of derate and 16 ps of real skew. This is why every west
+input needs hold buffers. On this one the top's two ECO buffers (eco_hold_end_04134 and
+eco_hold_end_14165550) and the partition's own hold5968 add 37.7 ps.
+
 Plain hand-off SDC against sign-off's slack
 -------------------------------------------
 

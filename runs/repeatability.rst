@@ -110,3 +110,27 @@ tile       final.odb                   second build                9f1e3acbf25fd
 The tile's SDC changed between the eighth and ninth passes only by the port reference
 hook that the flat check uses, which the flow never sets, and every tile stage up to
 the threshold-voltage swaps wrote the same database.
+
+Release 1.0 rebuilt on a second machine
+---------------------------------------
+
+Commit 1afc754, whose flow and design files are those of commit 479f50f, was built on a
+machine that had never held the project: `make partition-route partition-abstract` from
+an empty build folder, then `make tile-route`, 12 threads a stage (58 min for the
+partition and 35 min for the tile). Every file below has the SHA-256 of the table above,
+so the release build repeats across machines, and not only across folders:
+
+=========  ==========================  =========================
+Level      File                        Same as
+=========  ==========================  =========================
+partition  final.odb, final.def        release 1.0 (ninth pass)
+partition  the three timing views      release 1.0 (ninth pass)
+tile       cts.odb to final.odb        release 1.0 (ninth pass)
+=========  ==========================  =========================
+
+The whole sign-off runs on this build (no --record) ended ``SIGNOFF PASS partition: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults`` and ``SIGNOFF OPEN
+tile (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt,
+faults``, with the release figures (tile setup +3.123 ps, hold +4.315 ps, power 225.19
+mW; partition setup +4.742 ps, hold +0.176 ps). The lock and record checks, which were
+not applicable in the release clone, passed here.

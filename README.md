@@ -29,7 +29,9 @@ empty build folder, then `make signoff` in the same clone at commit 479f50f, whi
 changes no input of a partition stage and built the tile from synthesis. The
 partition's final database and timing views are byte for byte those of the eighth
 pass. Both levels ran 12 threads a stage. Slack is sign-off's, with extracted
-parasitics.
+parasitics. The same files were built again from an empty folder on a second machine,
+at commit 1afc754, and gave byte-identical databases and views at both levels and the
+same sign-off figures (runs/repeatability.rst, release 1.0 rebuilt on a second machine).
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -49,7 +51,7 @@ parasitics.
 | manufacturability rules | zero violations on the routed database | padding and M7 tracks clean at both levels; clock trunks partly off their layers (partition 60 of 318 nets, 40.20 um, worst 2.92 um; tile 34 of 160 nets, 26.44 um, worst 3.62 um; the same in the eighth and ninth passes) | missed after three attempts |
 | static IR drop | 1.0% partition, 1.5% top, 2.5% end to end | partition 0.945% VDD, 0.873% VSS (sign-off); tile in sign-off 2.388% VDD and 3.4457% VSS at the partitions' supply terminals; own check with the partitions' current over their strap crossings 1.028% VDD and 1.190% VSS at the top's cells, 0.377% and 1.028% at the crossings; end to end, with the partition's own figures, 1.32% VDD and 1.90% VSS | partition met; tile met by the own check, open in sign-off (tool: row) |
 | coverage | 90% of lines and branches | partition 99.1% / 98.6%, tile 99.5% / 98.9% | met |
-| mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95%, tile 90% (27 of 30) and 100% (20 of 20) | met |
+| mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95%, tile 90% (27 of 30) and 100% (20 of 20); the same with the new sketch vectors (runs/function.rst) | met |
 | sign-off | SIGNOFF PASS at every level | partition PASS; tile OPEN (ir, a tool: row) | partition signed off, tile not |
 
 Status
@@ -65,7 +67,8 @@ handoff`, notes in doc/handoff.rst) and `make signoff`. The outlines are fixed a
 frozen figures, and the build repeats: the release build's partition, built from an
 empty folder, and the eighth pass's give byte-identical final databases and views, and
 its tile, built from synthesis, matches a second build of the same files stage for
-stage through the final database (runs/repeatability.rst). The partition
+stage through the final database (runs/repeatability.rst), and on a second machine
+both levels built from an empty folder give the same files again. The partition
 is signed off. Its clock tree keeps every leaf driver within about 30 um of its
 registers (flow/clock_leaves.tcl), which took the worst flop clock slew from 69.0 ps to
 34.7 ps. In the release build the tile's sign-off run passes everything but its drop:
@@ -85,6 +88,12 @@ plain hand-off SDC check; the rules report fails (see Open). `make signoff` took
 RTL freeze is declared at commit 309638f. The RTL itself last changed at commit
 ccae0e7, and no later commit touches rtl/. Coverage runs in CI (`make ci-function`).
 
+The sketch case now also drives the row collisions in partition 0 and sweeps every word
+of every row of all four partitions for a valid bit that another write disturbs
+(runs/function.rst, valid bits and partition 0's row collisions). A hand-made fault of
+that kind is caught in all 2,048 places, against 54 with the earlier vectors, and the
+mutant figures are unchanged, survivors included.
+
 The tile has one timing exception inside a clock beyond those of the partition: in
 functional mode the scan inputs' setup is not checked, since the plan budgets scan
 ports in shift mode only and scan_en = 0 keeps SI out of every flop there (hold stays
@@ -98,7 +107,10 @@ Open (signoff/pending, runs/routing.rst, ninth pass):
   supply terminals. Sign-off joins each partition's current at the middle of each of
   its M6 straps; scripts/tile_ir.tcl with TILE_IR_PARTITION_CURRENT=centres reproduces
   that figure, and with the current over the strap crossings it passes
-  (runs/own_scripts.rst).
+  (runs/own_scripts.rst). Trial grids with extra M7 bundles and M8 straps over the
+  straps' middles (scripts/tile_ir_grid.tcl) read at best 1.497% on VDD and 1.811% on
+  VSS in that model within the kit's rules, so the grid is left as built
+  (runs/own_scripts.rst, the tile's grid at the partitions' strap middles).
 - Clock trunks off their layers at both levels, after three different attempts (lifted
   guides, widened guides, a second route of the trunks alone), with the cause read
   (runs/routing.rst, clock trunks, third attempt).
@@ -109,12 +121,16 @@ Open (signoff/pending, runs/routing.rst, ninth pass):
 - The derate of 7% on the partition view's hold checks was set from 18 west inputs
   (runs/routing.rst, ninth pass) and is not measured on the partition's other inputs;
   flat timing, which passes, covers them.
-- The tile's top tree is balanced to the partition's latest register rather than its
-  mean. In flat timing at FF of the tile of commit 29e4545, before the derated hold
-  ECO, the worst west input's capture register in u_part1 was clocked at 387.9 ps on
-  its late path, against 333.3 ps on the early path of the port reference register
-  (runs/routing.rst, ninth pass); by that reading of the path, this is why the west inputs need
-  so many hold buffers. The tree is not changed.
+- The west inputs need about 2,600 hold buffers. In flat timing at FF of the routed tile
+  of commit 1afc754, the worst hold path runs from hdr_in_data[30] into u_part0's
+  header1[30], whose clock behind the partition's header gate arrives at 385.29 ps on its
+  late path, against 333.32 ps on the early path of the port reference register
+  (runs/own_scripts.rst, west inputs in flat timing). Without the 5% derates these are
+  about 366.9 and 350.9 ps, so about 36 ps of the 52.0 ps is on-chip variation on the
+  two trees below the clock port, which share no buffer, and 16 ps is the capture
+  register clocked later than the reference. An earlier reading, that balancing the top
+  to the partition's mean register would help, was wrong: that would clock the reference
+  earlier still. The tree is not changed.
 
 Release 1.0
 -----------
