@@ -45,3 +45,11 @@ own-ir-tile:
 .PHONY: own-sdc
 own-sdc:
 	$(PYTHON_EXE) scripts/handoff_check_sdc.py $(HANDOFF) $(BUILD) $(SIGNOFF_REPORTS) --jobs $(HANDOFF_JOBS)
+
+# Fast-corner hold at the partitions' inputs on the partition view, plain and derated as
+# the hold ECO derates it, against flat timing; it needs the flat check's reference
+# (make own-flat) and sign-off's parasitics of the tile
+%-hold-gap:
+	HOLD_GAP_SIDE=flat sta -no_init -no_splash -exit scripts/hold_gap.tcl
+	HOLD_GAP_SIDE=view $(LEVEL_ENV) $(OPENROAD) scripts/hold_gap.tcl
+	python3 scripts/hold_gap.py

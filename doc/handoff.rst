@@ -517,7 +517,10 @@ open:
        run signs off, is charged to the top. ``scripts/tile_ir.tcl``, which spreads
        that current over the straps' crossings with the top's M7, stands in and passes
        (1.028% on VDD and 1.190% on VSS at the top's cells, 0.377% and 1.028% at the crossings).
-     - release tile sign-off, release own checks
+       Trial grids stronger at those middles read at best 1.497% on VDD and 1.811% on
+       VSS in the solver's model within the kit's rules, so the grid is as built.
+     - release tile sign-off, release own checks, trial grids on the second machine's
+       build of commit 1afc754
    * - clock trunks off their layers (rules report)
      - Partition: 60 of 318 trunk nets, 40.20 um off M5 and M6, worst 2.92 um
        (``clknet_0_u_ntf_unit.u_entries.g_entry[23].result_clock``), 3 of them feeding

@@ -440,6 +440,36 @@ ps between them is about 36 ps of derate and 16 ps of real skew. This is why eve
 input needs hold buffers. On this one the top's two ECO buffers (eco_hold_end_04134 and
 eco_hold_end_14165550) and the partition's own hold5968 add 37.7 ps.
 
+The partition view's hold derate against flat timing
+----------------------------------------------------
+
+The hold ECO derates the partition view's hold checks by 7%, a figure set from 18 west
+inputs. `make tile-hold-gap` now measures it on every input of the four copies at the
+fast corner in functional mode: scripts/hold_gap.tcl times each input's worst hold path
+flat (in the flat check's own session, with its port reference) and on the view (set up
+as flow/hold_view.tcl sets up the ECO's views, with sign-off's parasitics), plain and
+derated, and scripts/hold_gap.py compares them. On the routed tile of commit 1afc754:
+
+::
+
+    1592 timed partition inputs, 52 untimed in flat timing
+    view minus flat: -16.16 to 9.03 ps plain
+    derated view above flat on 11 inputs, by at most 1.54 ps
+      u_part1/hdr_in_first: flat 15.56 ps, view 24.32 ps, derated 17.10 ps (u_part1/header_first1$_SDFF_PN0_/D)
+      u_part1/rst_core_n: flat 43.30 ps, view 52.32 ps, derated 44.82 ps (u_part1/g_late[10].u_stage.rst_n$_DFF_P_/D)
+
+The 52 untimed inputs are scan_en, which functional mode holds at 0, and cfg_wdata[20]
+to [31], which no register of the partition reads. The derated view reads at or below
+flat timing on 1,581 inputs, the 1,408 west data inputs among them. On 11 it reads up to
+1.54 ps above: hdr_in_first, hdr_in_valid and rst_core_n of each copy, whose paths end on
+header_first1 or the reset pipeline, and u_part1's cfg_wdata[16]. Each of those has 15.05
+ps of flat hold or more, so the derate's shortfall there costs no margin that the ECO
+relies on.
+
+The first run of the target failed with ``HOLD GAP FAIL: the two tables list different
+pins``, because the view side also listed the partition's supply pins as inputs; they are
+now left out.
+
 Plain hand-off SDC against sign-off's slack
 -------------------------------------------
 

@@ -119,8 +119,11 @@ Open (signoff/pending, runs/routing.rst, ninth pass):
   and flat timing pass on them (+4.32 ps and +3.3 ps at FF, the worst endpoints of
   each), but the margin that the derate stands for is not there in full.
 - The derate of 7% on the partition view's hold checks was set from 18 west inputs
-  (runs/routing.rst, ninth pass) and is not measured on the partition's other inputs;
-  flat timing, which passes, covers them.
+  (runs/routing.rst, ninth pass). Measured on all 1,592 timed inputs of the four copies
+  at FF (`make tile-hold-gap`, runs/own_scripts.rst), the derated view reads at or below
+  flat timing on 1,581 and up to 1.54 ps above it on 11 control and reset inputs
+  (hdr_in_first, hdr_in_valid, rst_core_n and one cfg_wdata bit), each with 15 ps or more
+  of flat hold. Flat timing, which passes, covers them.
 - The west inputs need about 2,600 hold buffers. In flat timing at FF of the routed tile
   of commit 1afc754, the worst hold path runs from hdr_in_data[30] into u_part0's
   header1[30], whose clock behind the partition's header gate arrives at 385.29 ps on its
@@ -175,6 +178,7 @@ Other targets:
 | `make partition-abstract` | LEF and one Liberty view per corner of the routed partition, each in its own session |
 | `make tile-place`, `make tile-route` | tile on the partition's abstract, to detailed placement or to GDS |
 | `make handoff` | hand-off set of both levels in build/handoff from the routed databases: the tile GDS with the four partitions merged, the tile's LEF, the partition's LEF and Liberty per corner, netlists, SPEF per corner, plain SDC per level, mode and corner, the rules reports and manifest.tsv (`make views` is an alias) |
+| `make tile-hold-gap` | fast-corner hold at every partition input on the partition view, plain and with the hold ECO's derate, against flat timing (after `make own-flat` and the tile's sign-off run) |
 | `make own-sdc` | times each plain hand-off SDC with the SPEF in an OpenROAD session of its own and compares the slow-corner setup and fast-corner hold slack with the sign-off run's, within 1 ps |
 | `make signoff` | both levels to GDS, the whole sign-off run of each, and the project's own checks |
 | `make partition-check`, `make tile-check` | constraints, macros, supplies, floorplan and scan targets |
