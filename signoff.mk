@@ -49,7 +49,9 @@ own-sdc:
 # Fast-corner hold at the partitions' inputs on the partition view, plain and derated as
 # the hold ECO derates it, against flat timing; it needs the flat check's reference
 # (make own-flat) and sign-off's parasitics of the tile
+# The hold ECO's derate on the partition view's hold checks, as flow/eco_repair.tcl sets it
+HOLD_CHECK_DERATE := $(shell sed -n 's/^set hold_check_derate //p' flow/eco_repair.tcl)
 %-hold-gap:
 	HOLD_GAP_SIDE=flat sta -no_init -no_splash -exit scripts/hold_gap.tcl
-	HOLD_GAP_SIDE=view $(LEVEL_ENV) $(OPENROAD) scripts/hold_gap.tcl
-	python3 scripts/hold_gap.py
+	HOLD_GAP_SIDE=view HOLD_CHECK_DERATE=$(HOLD_CHECK_DERATE) $(LEVEL_ENV) $(OPENROAD) scripts/hold_gap.tcl
+	HOLD_CHECK_DERATE=$(HOLD_CHECK_DERATE) python3 scripts/hold_gap.py

@@ -5,6 +5,10 @@ set units [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk_core] getNet]
 set feed_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# The pads that meet the partitions are SLVT: their delay scales from FF to SS by about
+# 1.60 as the partition's clock does (1.61), where the LVT buffer's scales by 1.70, so
+# the top stays closer to the partitions at both corners
+set pad_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 
 # The tree builder puts the partitions on one macro tree with the clock gates and pads
 # the other branches to the views' insertion delay from its own estimate, which left the
@@ -107,8 +111,8 @@ set feed_input [feed_tree $partition_pins]
 # From the clock port to the feed's root, and to each buffer of the top's tree on the
 # port's net, with repeaters on the way
 set port [[$block findBTerm clk_core] getBBox]
-set port_x [$port xMin]
-set port_y [expr {[$port yMin] + 2 * $units}]
+set port_x [expr {[$port xMin] - 2 * $units}]
+set port_y [expr {([$port yMin] + [$port yMax]) / 2}]
 foreach iterm [$clock_net getITerms] {
   set master [[$iterm getInst] getMaster]
   if {[$iterm isInputSignal] && ![$master isBlock] && [string match BUF* [$master getName]]} {
@@ -192,7 +196,7 @@ proc register_pins {net gated} {
 
 # A delay buffer in front of the loads, on their net; gives the new buffer's input
 proc add_delay {loads} {
-  global delay_buffer delay_index
+  global pad_buffer delay_index
   set net [[lindex $loads 0] getNet]
   set out [new_net clk_delay_[incr delay_index]]
   foreach load $loads {
@@ -200,7 +204,7 @@ proc add_delay {loads} {
     $load connect $out
   }
   lassign [[lindex $loads 0] getAvgXY] found x y
-  set input [new_buffer $delay_buffer clkbuf_delay_$delay_index $x $y $out]
+  set input [new_buffer $pad_buffer clkbuf_delay_$delay_index $x $y $out]
   $input connect $net
   return $input
 }
@@ -263,19 +267,26 @@ proc balance {label late_group early_group late_offsets early_offsets late_loads
   puts "Clock tree: $label with [llength $inputs] delay buffers"
 }
 
-# Insertion delay to the partition's latest register, from the view of each corner. The
-# timer keeps it off the pin's arrival, so it is read from the Liberty file that
-# read_libraries loaded.
-proc view_delays {iterm} {
+# Latest clock arrival below the partition's pin at its west port registers, from the
+# table that the abstract writes beside each corner's view. The top's mean register is the
+# west ports' reference, so a top padded to the view's insertion delay left the header
+# registers behind the partition's header gate clocked about 16 ps after it at FF, and
+# their hold short by that much.
+proc west_register_delays {} {
   set delays [dict create]
   foreach corner {slow fast} {
-    set library [open $::env(PARTITION_LIB_[string toupper $corner])]
-    set text [read $library]
-    close $library
-    set start [string first "pin(\"[[$iterm getMTerm] getName]\")" $text]
-    set start [string first max_clock_tree_path $text $start]
-    regexp -start $start {cell_rise[^\{]*\{\s*values\s*\(\s*"([0-9.eE+-]+)"} $text all delay
-    dict set delays $corner $delay
+    set path [regsub {\.lib$} $::env(PARTITION_LIB_[string toupper $corner]) _clock.tsv]
+    set table [open $path]
+    foreach line [split [read $table] "\n"] {
+      set fields [split $line "\t"]
+      if {[lindex $fields 0] eq "west"} {
+        dict set delays $corner [lindex $fields 4]
+      }
+    }
+    close $table
+    if {![dict exists $delays $corner]} {
+      error "$path has no west register arrival"
+    }
   }
   return $delays
 }
@@ -302,7 +313,7 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 balance "partition against top registers" $partition_pins [concat $ungated $gated] \
-  [view_delays [lindex $partition_pins 0]] {} [list $feed_input] $top_loads
+  [west_register_delays] {} [list $feed_input] $top_loads
 
 # A register that the tree builder hung far from its leaf buffer gets a repeater midway
 # along that branch, on the same leaf: on the third pass u_band0.cfg_write hung 104 um

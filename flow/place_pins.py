@@ -129,9 +129,14 @@ else:
     tables = max(inst.getBBox().yMax() for inst in block.getInsts() if inst.getMaster().getName() == "fakeram_256x64")
     spread(stream, "east", tables + 36 * dbu, tables + 4 * dbu)
 
-    # Clocks, resets, ring and scan enter at the south edge beside the strip
+    # clk_core enters mid-height on the east edge, level with the channel between u_part1
+    # and u_part2, so that the trunk to each partition's pin is about the same length
+    channel_middle = (parts[1].getBBox().yMin() + parts[2].getBBox().yMax()) // 2
+    put(ports("clk_core")[0], "east", channel_middle)
+
+    # Ring clock, resets, ring and scan enter at the south edge beside the strip
     strip_start = parts[0].getBBox().xMax()
-    services = ports("scan_in", "scan_en", "rst_core_n", "clk_core", "clk_ring", "rst_ring_n",
+    services = ports("scan_in", "scan_en", "rst_core_n", "clk_ring", "rst_ring_n",
                      "ring_in_valid", "ring_in_data", "ring_out_valid", "ring_out_data", "scan_out")
     spread(services, "south", strip_start - 30 * dbu, die.xMax() - 4 * dbu)
 

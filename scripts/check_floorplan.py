@@ -126,7 +126,7 @@ else:
 
 # Pin sides and layers
 sides = {"partition": [(r"(desc_in|hdr_in)_.*", "west", "M4"), (r".*", "east", "M4")],
-         "tile": [(r"(desc_in|hdr_in)_.*", "west", "M4"), (r"(desc_out|ntf)_.*", "east", "M4"),
+         "tile": [(r"(desc_in|hdr_in)_.*", "west", "M4"), (r"(desc_out|ntf)_.*|clk_core", "east", "M4"),
                   (r".*", "south", "M5")]}[level]
 for bterm in block.getBTerms():
     if bterm.getSigType() in ("POWER", "GROUND"):
@@ -139,10 +139,17 @@ for bterm in block.getBTerms():
                      "south": box.yMin() == die.yMin()}[side]
             if not found or box.getTechLayer().getName() != layer:
                 fail(f"pin {bterm.getName()} is not on the {side} edge on {layer}")
+clock = block.findBTerm("clk_core").getBPins()[0].getBBox()
+clock_y = (clock.yMin() + clock.yMax()) / 2
 if level == "partition":
-    clock = block.findBTerm("clk_core").getBPins()[0].getBBox()
-    if abs((clock.yMin() + clock.yMax()) / 2 - (die.yMin() + die.yMax()) / 2) > 1 * dbu:
+    if abs(clock_y - (die.yMin() + die.yMax()) / 2) > 1 * dbu:
         fail("clk_core is not at the middle of the east edge")
+else:
+    # Level with the channel between u_part1 and u_part2
+    parts = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "jcp_partition"),
+                   key=lambda inst: inst.getName())
+    if not parts[2].getBBox().yMax() <= clock_y <= parts[1].getBBox().yMin():
+        fail("clk_core is not on the east edge in the channel between u_part1 and u_part2")
 
 # Scan chains: each from scan_in[i] to scan_out[i], every scan flop on exactly one,
 # one clock per chain, none ending on a synchronizer's first stage

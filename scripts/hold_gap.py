@@ -2,6 +2,7 @@
 """Compares the partition inputs' fast-corner hold slack on the partition view, plain and
 derated, with flat timing (build/hold_gap/view.tsv and flat.tsv from scripts/hold_gap.tcl)."""
 
+import os
 import sys
 
 
@@ -45,6 +46,33 @@ def main():
     for excess, plain, flat_slack, name, endpoint in short:
         print(f"  {name}: flat {flat_slack:.2f} ps, view {flat_slack + plain:.2f} ps, "
               f"derated {flat_slack + excess:.2f} ps ({endpoint})")
+
+    # The derate that would bring the view to flat timing or below on every input: the
+    # derate's effect gives each input's hold time on the view, and the plain gap the part
+    # of it that the derate must cover
+    try:
+        derate = float(os.environ["HOLD_CHECK_DERATE"])
+    except (KeyError, ValueError):
+        sys.exit("HOLD GAP FAIL: HOLD_CHECK_DERATE is not set to a number")
+    if derate <= 1:
+        sys.exit(f"HOLD GAP FAIL: derate {derate} does not lengthen the hold checks")
+    needed = []
+    uncovered = []
+    for excess, plain, flat_slack, name, endpoint in gaps:
+        if plain <= 0:
+            continue
+        hold_time = (plain - excess) / (derate - 1)
+        if hold_time <= 0:
+            uncovered.append(name)
+            continue
+        needed.append((1 + plain / hold_time, name))
+    needed.sort(reverse=True)
+    print(f"derate {derate}; the view reads above flat without it on {len(needed) + len(uncovered)} inputs")
+    if needed:
+        print(f"derate needed to meet flat on all of them: {needed[0][0]:.4f} ({needed[0][1]})")
+    if uncovered:
+        print(f"HOLD GAP: {len(uncovered)} inputs above flat with no hold check that a derate "
+              f"reaches, such as {uncovered[0]}")
 
 
 if __name__ == "__main__":

@@ -1,7 +1,8 @@
 # Fast-corner hold slack at every input of the partition copies, flat (in sta, after
 # scripts/flat_timing.tcl, HOLD_GAP_SIDE=flat) or on the partition's timing view as
 # sign-off times the tile (in openroad, HOLD_GAP_SIDE=view), plain and with the hold ECO's
-# 7% derate on the view's hold checks; scripts/hold_gap.py compares the two tables
+# derate on the view's hold checks (HOLD_CHECK_DERATE); scripts/hold_gap.py compares the
+# two tables
 
 proc partition_inputs {} {
   set pins {}
@@ -61,7 +62,7 @@ set pins [partition_inputs]
 foreach pin $pins {
   set plain([get_full_name $pin]) [get_property $pin slack_min]
 }
-set_timing_derate -cell_check -early 1.07 [get_lib_cells */jcp_partition]
+set_timing_derate -cell_check -early $::env(HOLD_CHECK_DERATE) [get_lib_cells */jcp_partition]
 set out [open build/hold_gap/view.tsv w]
 foreach pin $pins {
   set name [get_full_name $pin]
