@@ -143,13 +143,13 @@ $(BUILD)/%/placed.stamp: $(BUILD)/%/repair.stamp FORCE
 CTS_INPUTS_tile := flow/clock_tile.tcl $(ABSTRACT)/jcp_partition_slow_clock.tsv $(ABSTRACT)/jcp_partition_fast_clock.tsv
 CTS_INPUTS_partition := flow/clock_leaves.tcl
 $(BUILD)/%/cts.stamp: $(BUILD)/%/placed.stamp FORCE
-	$(call stage,flow/cts.tcl flow/trunk_cells.tcl flow/trunk_nets.tcl $(CTS_INPUTS_$*) $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/placed.odb,$(BUILD)/$*/cts.odb,\
+	$(call stage,flow/cts.tcl $(CTS_INPUTS_$*) $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/placed.odb,$(BUILD)/$*/cts.odb,\
 	  $(OPENROAD_STAGE) flow/cts.tcl $(QUIET))
 $(BUILD)/%/groute.stamp: $(BUILD)/%/cts.stamp FORCE
 	$(call stage,flow/groute.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/cts.odb,$(BUILD)/$*/groute.odb,\
 	  $(OPENROAD_STAGE) flow/groute.tcl $(QUIET))
 $(BUILD)/%/routed.stamp: $(BUILD)/%/groute.stamp FORCE
-	$(call stage,flow/droute.tcl flow/trunk_guides.tcl flow/trunk_nets.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/groute.odb,$(BUILD)/$*/routed.odb,\
+	$(call stage,flow/droute.tcl flow/trunk_guides.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/groute.odb,$(BUILD)/$*/routed.odb,\
 	  $(OPENROAD_STAGE) flow/droute.tcl $(QUIET))
 $(BUILD)/%/eco.stamp: $(BUILD)/%/routed.stamp FORCE
 	$(call stage,flow/eco.tcl $(TCL_FLOW) constraints/$*.sdc $(BUILD)/$*/routed.odb,$(BUILD)/$*/eco.odb,\

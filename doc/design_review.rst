@@ -165,3 +165,68 @@ the case.
      - medium
      - Four pairs of 0.216 um M5 straps over each sketch macro, clear of its pin edge.
      - sign-off's ir on the routed partition
+
+Release 1.1 clock distribution
+------------------------------
+
+Release 1.1 moves clk_core to the middle of the tile's east edge, level with the channel
+between u_part1 and u_part2, and drives the four partitions from one buffered trunk along
+the strip. The change was read again against the requirements, the plan and release
+1.0's records, and the cases below were fixed in the plan before the flow changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R20
+     - Top registers hung on the trunk's branches with no pad run about 130 ps (SS)
+       ahead of the partitions' port registers, which sit about 300 ps below the
+       partition's pin. Port budgets count from the top's registers with 0 ps minimum
+       input delay, so every partition input fed by a top register or a west port
+       would need about 80 ps more hold delay at FF, some 7,000 buffers.
+     - high
+     - The top's registers and macros share one tap at the root, padded above their own
+       tree until their mean arrival meets the latest west port register of the
+       partition at SS and FF (flow/clock_tile.tcl, from the table that the partition's
+       abstract writes for each corner).
+     - Clock insertion at both levels' port registers at SS, TT and FF, hold at FF on
+       every partition input (``make tile-hold-gap``) and the top's cells by kind, in
+       the run record of the release 1.1 clock distribution
+   * - R21
+     - Top registers split over the north and south branches share only the root, so
+       paths between band 0 or 1 and the south end of the strip (frame chain, cfg_*
+       stages, read data, reset stage) lose about 25 ps of setup at SS to clock
+       pessimism, against a tile setup margin of +3.12 ps in release 1.0.
+     - high
+     - One tap at the root for every top register and macro, so top-to-top paths keep
+       their common clock path below it. Paths between the top and a partition share
+       only the root and are timed with both clock paths derated.
+     - Setup at SS and hold at FF on top-to-top and top-to-partition paths, with the
+       clock reconvergence pessimism in the worst path reports
+   * - R22
+     - Trunks routed first still jog in the via stacks down to buffer and clock-gate
+       pins, where release 1.0's pieces lay (within 3 um of a pin, on M3 to M5).
+     - high
+     - Trunk buffers and clock gates are moved along their rows until every trunk pin
+       is clear of the M5 straps, and held there (flow/trunk_cells.tcl). The trunk nets
+       are then routed alone, before any signal net (flow/droute.tcl).
+     - The rules report on both routed levels, with each remaining piece's layer and
+       distance to its pin
+   * - R23
+     - One driver on about 380 um of minimum-width trunk gives about 90 ps of wire
+       delay and a slow edge at the partition pins.
+     - medium
+     - BUFx12f repeaters at most 40 um apart, and the north and south halves buffered
+       on their own from the root.
+     - Clock slew at TT at the partition pins and every register (limit 60 ps)
+   * - R24
+     - The clock pin, the insertion delay and the skew at the ports all change for the
+       chip.
+     - low
+     - The interface and hand-off notes give the new pin, insertion delay and skew.
+     - The release 1.1 hand-off notes and manifest

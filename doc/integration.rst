@@ -14,7 +14,10 @@ Placement and edges
 The tile is taller than wide (1.4:1). Its west edge carries the descriptor and header
 inputs, four groups from north to south in partition order. Its east edge carries the
 descriptor outputs in the same order and, near the south end, the notification stream.
-Clocks, resets, the register ring and scan enter at the south edge. The tile routes
+``clk_core`` enters at the middle of the east edge, level with the channel between
+``u_part1`` and ``u_part2`` (y = 174.96 um), where no other port stands. The ring
+clock, the resets, the register ring and scan enter at the south edge. Release 1.0 had
+``clk_core`` at the south edge too. The tile routes
 signals on M1 to M7. M8 and M9 carry the supply, and the chip's bumps feed them
 directly on a 40 um grid, VDD and VSS offset by 20 um. One M7 track in four (index 0
 mod 4 from the tile's west edge) is left free of any shape, supply included, for the

@@ -18,7 +18,7 @@ register of the top level, except where a register is named.
 ========================  =====  ==========  ========  ==========================================
 Port                      Dir    Width       Clock     Use
 ========================  =====  ==========  ========  ==========================================
-``clk_core``              in     1                     core clock, 943 ps
+``clk_core``              in     1                     core clock, 943 ps, east edge mid-height
 ``clk_ring``              in     1                     ring clock, 8 ns, asynchronous to clk_core
 ``rst_core_n``            in     1           clk_core  synchronous reset of the core domain, low
 ``rst_ring_n``            in     1           clk_ring  synchronous reset of the ring domain, low

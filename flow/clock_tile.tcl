@@ -23,8 +23,11 @@ foreach iterm [$clock_net getITerms] {
 }
 set partition_pins [lmap item [lsort -real -index 0 $partition_pins] {lindex $item 1}]
 
-set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $buffers -sink_clustering_enable
+# The top's own tree is SLVT, like its pads below, so that its delay scales between the
+# corners as the partitions' clock does. In LVT it was 311.8 ps at SS against 179.9 ps at
+# FF (1.73 times), and padded to the partitions at SS it ran 19 ps early at FF.
+set buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list $buffers -sink_clustering_enable
 
 proc new_net {name} {
   global block

@@ -155,9 +155,6 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
-source flow/trunk_cells.tcl
-trunk_cells_align $block
-detailed_placement
 
 estimate_parasitics -placement
 report_clock_skew

@@ -30,7 +30,11 @@ set groups(tile) {
 # table from their rows
 if {![info exists ::env(CLOCK_CORNER)]} {
   foreach {corner code} $corners {
-    foreach file [list $database $spef_dir/$code.spef] {
+    set files [list $database]
+    if {$spef_dir ne "global_route"} {
+      lappend files $spef_dir/$code.spef
+    }
+    foreach file $files {
       if {![file exists $file]} {
         puts "CLOCK FAIL: no $file"
         exit 1
@@ -111,9 +115,20 @@ source flow/kit.tcl
 
 read_libraries [list $corner]
 read_db $database
-read_spef $spef_dir/$code.spef
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+# CLOCK_SPEF_DIR=global_route times a globally routed stage on the router's estimates
+if {$spef_dir eq "global_route"} {
+  read_sdc $::env(SDC)
+  set_wire_models
+  if {![grt::have_routes]} {
+    puts "CLOCK FAIL: $database holds no global routes"
+    exit 1
+  }
+  estimate_parasitics -global_routing
+} else {
+  read_spef $spef_dir/$code.spef
+  read_sdc $::env(SDC)
+}
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
@@ -150,7 +165,7 @@ foreach name [regexp -all -inline {(?n)^\s+\S+$} $annotation] {
     }
   }
 }
-if {[llength $unannotated]} {
+if {$spef_dir ne "global_route" && [llength $unannotated]} {
   puts "CLOCK FAIL: $corner: $spef_dir/$code.spef leaves [llength $unannotated] loaded drivers\
     unannotated ([lrange $unannotated 0 4])"
   exit 1
