@@ -36,13 +36,12 @@ set port_check [expr {$eco_mode eq "hold" && $level eq "tile"}]
 set hold_view_margin 4
 set setup_view_limit 60
 # The partition's timing view takes each hold arc from the partition's late arrivals, so
-# its hold times lack the partition's own on-chip variation: flat timing of the ninth
-# pass's rebuilt tile at the fast corner read the west inputs' paths into the partitions'
-# header registers 7.2 to 7.9 ps worse than the view did (hdr_in_data[384] into
-# u_part1: -3.86 ps flat, +4.05 ps on the view, whose hold time there is 123.6 ps). The
-# views derate the partition's hold checks by 7%, which took those paths to -4.4 to
-# -5.6 ps, a little beyond the flat figures, and the ECO mends what they then read.
-set hold_check_derate 1.07
+# its hold times lack the partition's own on-chip variation, and the views derate the
+# partition's hold checks to cover it. `make tile-hold-gap` on the routed tile of release
+# 1.1's clock tree read the view above flat timing on 1,555 of the 1,592 timed partition
+# inputs at FF, and a derate of 1.084 brings every one of them to flat timing or below
+# (u_part3's hdr_in_valid sets it). Release 1.0's 7% was set from 18 west inputs.
+set hold_check_derate 1.085
 set hold_views {}
 set setup_views {}
 if {$port_check} {
