@@ -49,3 +49,104 @@ nets, whose pins have no legal straight stack within their reach.
 Both changes were taken out of the flow again (commit after e39efd0), so the partition
 is release 1.0's. The rule stays on signoff/pending with release 1.0's figures and this
 cause.
+
+The tile's tree
+---------------
+
+clk_core now enters on the east edge at y = 174.96 um, in the channel between u_part1 and
+u_part2. flow/clock_tile.tcl keeps its structure from release 1.0. The partitions leave
+the tree builder's tree and get a feed of their own: a BUFx12f beside each partition
+pin, one between u_part0 and u_part1 and one between u_part2 and u_part3, and the feed's
+root 2 um east of the partitions at the port's height, with BUFx12f repeaters at most
+40 um apart on every net of it (two over the 86.4 um to each half, one over the 43.2 um
+to each pin). Every partition pin lies about 166 um of wire from the port. The top's own
+tree hangs on the port's net through one chain of pads, so every top-to-top path keeps
+its common clock path below that tap.
+
+The pads now aim at the partition's latest west port register rather than at the view's
+insertion delay. The partition's abstract writes, beside each corner's view, the clock
+arrival below its pin at the 356 west port registers and at all 8,644 registers, with
+the pin driven by the feed's BUFx12f (its own delay taken off). For release 1.0's
+partition these tables read:
+
+==============================  =========  =========  =========
+Below the partition's pin        SS (ps)    TT (ps)    FF (ps)
+==============================  =========  =========  =========
+West port registers, mean        274.52     212.04     175.85
+West port registers, latest      284.09     220.46     183.34
+All registers, mean              296.23     224.93     184.63
+==============================  =========  =========  =========
+
+Reading the table first changed the written Liberty arcs by up to 9 ps, so the views are
+written before it, and they are then byte for byte release 1.0's.
+
+Trial builds of the tile on release 1.0's partition, at the clock-tree stage (placement
+parasitics) and at global route, 12 threads:
+
+==========================================  =====================  =====================
+Figure                                      LVT tree and pads      SLVT tree and pads
+==========================================  =====================  =====================
+top tree before the pads, SS / FF            311.8 / 179.9 ps       277.0 / 169.7 ps
+pads                                         6                      9
+top against the partitions' target, SS       +6.0 ps                +8.7 ps
+the same at FF                               -18.9 ps               +5.4 ps
+hold buffers at the tree stage               1,047                  447
+hold buffers at global route                 445                    364
+setup / hold at global route (flow)          +0.73 / +8.03 ps       -0.18 / +4.82 ps
+==========================================  =====================  =====================
+
+The LVT tree scaled by 1.73 from FF to SS, where the partitions' clock (pin and west
+registers) scales by 1.61, so a top padded to meet them at SS ran 19 ps early at FF, and
+every west input needed that much more hold delay. The kit's SLVT BUFx4 scales by 1.60
+and its LVT one by 1.70 (Liberty, 2 fF and 10 ps input slew), so the top's own tree and
+its pads are now SLVT (commit 793229b). The feed to the partitions stays LVT. The top's
+SLVT cells are 12.3% of its cells (limit 25%).
+
+The SLVT trial was routed through the flow at commit 793229b (the partition views of
+release 1.0, and the tables above) and timed as sign-off times it. Its hold ECO, with
+release 1.0's derate of 7% on the partition view's hold checks, found one endpoint under
+its 4 ps margin in the sign-off views and put in one buffer, where release 1.0's found
+1,416 and put in or resized 2,626 cells.
+
+===============================================  ================  ================
+Routed tile (sign-off's SPEF), clk_core           Release 1.0       SLVT trial
+===============================================  ================  ================
+partition pins, late arrival SS / TT / FF         343.9 / 260.2 /   200.9 / 149.5 /
+                                                  212.1 ps          120.3 ps
+top port registers, late mean SS                  646.4 ps          485.2 ps
+all top registers, sign-off's mean SS / TT / FF   606.9 / 448.4 /   457.6 / 348.1 /
+                                                  356.4 ps          287.9 ps
+hold ECO cells                                    2,626             1
+top cells (routed)                                21,427            18,847
+clock trunks off M6 and M7                        34 of 160 nets,   29 of 156 nets,
+                                                  26.44 um          21.70 um
+sign-off setup / hold                             +3.12 / +4.32 ps  +3.82 / +4.91 ps
+flat timing, SS setup / FF hold                   +3.1 / +3.3 ps    +3.8 / +3.9 ps
+===============================================  ================  ================
+
+The trial's sign-off run counted the partitions at no power, because the partition's
+report in its build folder came from another folder, so its power, drop and levels
+figures do not count. The worst paths of its sign-off views, by kind (scripts/
+clock_paths.tcl, clk_core only):
+
+==================  ====================  ===================  ===================
+Kind                SS setup (ps)         FF hold (ps)         Clock credit (ps)
+==================  ====================  ===================  ===================
+top to top          +3.82                 +4.91                47.28 SS, 26.60 FF
+top to partition    +150.59               +47.22               0
+partition to top    +181.45               +5.46                0
+==================  ====================  ===================  ===================
+
+The top's worst setup path (u_builder.source[8] to u_builder.room_used[1]) keeps 47 ps
+of clock reconvergence credit, since both registers hang below the one tap. Paths
+between the top and a partition share only the port's net, get no credit and are timed
+with both clock paths derated, and they keep over 45 ps in every case.
+
+The partition view's hold gap was then measured on this trial (`make tile-hold-gap`,
+after flat timing and the tile's sign-off run). The view reads above flat timing on
+1,555 of the 1,592 timed inputs without a derate. With 7% it stays above on 12 inputs,
+by up to 1.44 ps (u_part3/hdr_in_first, u_part3/hdr_in_valid, both u_part1 and u_part2
+header controls, rst_core_n and cn_grant). A derate of 1.0840 brings all of them to flat
+timing or below, so the hold ECO's derate is now 1.085 (commit d12a9bf). With it the
+trial's ECO put in four buffers, on u_part3's hdr_in_data[4], [7], [8] and [30], and left
+no endpoint under its margin.
