@@ -159,15 +159,16 @@ east   ``desc_out_valid[3]``                 M4                 y 26.748
 east   ``ntf_data[255:0]``                   M4                 y 87.708 to 125.100
 east   ``ntf_ready``, ``ntf_last``,          M4                 y 125.196, 125.340,
        ``ntf_valid``                                            125.436
-south  ``scan_in[8:0]``                      M5, y = 0          x 181.596 to 193.740
-south  ``scan_en``, ``rst_core_n``           M5                 x 195.228, 196.764
-south  ``clk_core``, ``clk_ring``            M5                 x 198.300, 199.788
-south  ``rst_ring_n``                        M5                 x 201.324
-south  ``ring_in_valid``                     M5                 x 202.860
-south  ``ring_in_data[7:0]``                 M5                 x 204.348 to 215.004
-south  ``ring_out_valid``                    M5                 x 216.540
-south  ``ring_out_data[7:0]``                M5                 x 218.028 to 228.684
-south  ``scan_out[8:0]``                     M5                 x 230.172 to 242.364
+east   ``clk_core``                          M4                 y 174.972
+south  ``scan_in[8:0]``                      M5, y = 0          x 181.596 to 194.028
+south  ``scan_en``, ``rst_core_n``           M5                 x 195.612, 197.148
+south  ``clk_ring``                          M5                 x 198.732
+south  ``rst_ring_n``                        M5                 x 200.268
+south  ``ring_in_valid``                     M5                 x 201.852
+south  ``ring_in_data[7:0]``                 M5                 x 203.388 to 214.284
+south  ``ring_out_valid``                    M5                 x 215.868
+south  ``ring_out_data[7:0]``                M5                 x 217.404 to 228.300
+south  ``scan_out[8:0]``                     M5                 x 229.884 to 242.316
 =====  ====================================  =================  =====================
 
 Partition pins (release build). The west edge carries the header beats in the north
@@ -445,8 +446,10 @@ difference the top segments hold 640 flops on chain 0 and 641 on the others. In
 Clock insertion delay and skew at the ports
 -------------------------------------------
 
-The insertion delay below is the mean clock arrival at the level's port registers,
-from its clock port, in ``func``. Port skew is the largest distance of a port register's
+Release 1.1 moved the tile's ``clk_core`` to the middle of its east edge. The tile's
+partition pins see 200.9 ps at SS, and the figure below fell from 606.9 ps. The
+insertion delay below is sign-off's mean clock arrival at the level's registers, from its
+clock port, in ``func``. Port skew is the largest distance of a port register's
 arrival from that mean, and its limit in ``func`` is 5% of the period (47.15 ps on
 clk_core, 400 ps on clk_ring).
 
@@ -454,14 +457,14 @@ clk_core, 400 ps on clk_ring).
 Level      Clock       Port registers  SS (ps)  TT (ps)  FF (ps)  Port skew SS   Run
 =========  ==========  ==============  =======  =======  =======  =============  ==========================
 partition  clk_core    830             298.9    222.9    181.0    29.1 ps        release partition sign-off
-tile       clk_core    279             606.9    448.4    356.4    27.1 ps        release tile sign-off
-tile       clk_ring    21              127.8    96.1     78.2     17.2 ps        release tile sign-off
+tile       clk_core    279             457.6    348.1    287.9    34.8 ps        release 1.1 tile sign-off
+tile       clk_ring    21              113.5    88.0     74.3     5.6 ps         release 1.1 tile sign-off
 =========  ==========  ==============  =======  =======  =======  =============  ==========================
 
-Port skew at TT and FF is 24.2 and 22.3 ps in the partition, 31.6 and 33.6 ps on the
-tile's clk_core, and 13.6 and 12.3 ps on its clk_ring. The worst register clock slew at
-TT is 34.7 ps in the partition and 50.7 ps at the tile, so no flop clock pin is over the
-60 ps limit. The whole tree's skew is 75.8 ps in the partition and 45.0 ps at the tile
+Port skew at TT and FF is 24.2 and 22.3 ps in the partition, 39.2 and 43.2 ps on the
+tile's clk_core (release 1.1; 31.6 and 33.6 ps in release 1.0), and 13.6 and 12.3 ps on its clk_ring. The worst register clock slew at
+TT is 34.7 ps in the partition and 59.4 ps at the tile (cfg_wdata[15], release 1.1), so no flop clock pin is over the
+60 ps limit. The whole tree's skew is 75.8 ps in the partition and 68.6 ps at the tile
 (release partition sign-off, release tile sign-off).
 
 Sign-off state

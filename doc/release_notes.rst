@@ -1,6 +1,51 @@
 Jerboa-CP release notes
 =======================
 
+Release 1.1
+-----------
+
+Release 1.1 changes the clock distribution of the tile and nothing in the RTL's function.
+It is built from commit d12a9bf in a clean clone with an empty build folder. ``make
+partition-route partition-abstract`` was started there at commit 793229b, and the clone
+moved to d12a9bf during its routing stage, which changes only the hold ECO script, whose
+derate acts at the tile alone. ``make signoff`` at d12a9bf found every partition stage's
+inputs unchanged and built the tile from synthesis. The partition's databases and views
+are byte for byte release 1.0's. ``signoff run
+--release`` then ran on each level.
+
+What changed
+~~~~~~~~~~~~
+
+- ``clk_core`` enters at the middle of the tile's east edge (M4, y = 174.972 um), level
+  with the channel between ``u_part1`` and ``u_part2``. Release 1.0 had it at the south
+  edge. The ring clock, resets, ring and scan stay at the south edge, and the south pins
+  moved up by about 1.5 um to close the gap.
+- The partitions' feed runs from the port about 166 um to each partition pin, with
+  BUFx12f repeaters at most 40 um apart and the north and south halves buffered on their
+  own. The partition pins see about 201 ps at SS, against 344 ps in release 1.0.
+- The top's registers and macros hang on one tap at the root. Their tree and its pads
+  are SLVT and padded to the partition's latest west port register, which the
+  partition's abstract now states for each corner beside its timing view.
+- The hold ECO derates the partition view's hold checks by 8.5%, the figure measured by
+  ``make tile-hold-gap`` on the new tree, in place of 7%.
+- The partition is unchanged.
+
+Verdicts
+~~~~~~~~
+
+=====================================  ===============================================
+Run                                    Verdict
+=====================================  ===============================================
+``make signoff``                       11 passed, 1 failed (5,320 s), own-rules
+partition, whole run                   SIGNOFF PASS partition: 27 passed
+tile, whole run                        SIGNOFF OPEN tile (not signed off): 27 passed;
+                                       open: ir
+partition, ``--release``               SIGNOFF PASS partition: 28 passed
+tile, ``--release``                    SIGNOFF FAIL tile (not signed off): 28 passed;
+                                       failed: ir
+=====================================  ===============================================
+
+
 Release 1.0
 -----------
 

@@ -70,6 +70,10 @@ dc8d105  tile       8           routed, sign-off       +8.87      0          -7.
 479f50f  tile       8           routed, sign-off       +3.12      0          +4.32      0         0     21,427     3,625
 1afc754  partition  8           routed, sign-off       +4.74      0          +0.18      0         0     36,219     5,877
 1afc754  tile       8           routed, sign-off       +3.12      0          +4.32      0         0     21,427     3,625
+793229b  tile       8           clock tree, repaired   +0.74      0          +8.00      n/a       n/a              SLVT tree, 9 pads
+793229b  tile       8           global route           -0.18      0          +4.82      0         n/a
+d12a9bf  partition  8           routed, sign-off       +4.74      0          +0.18      0         0     36,219     5,877
+d12a9bf  tile       8           routed, sign-off       +3.82      0          +4.91      0         0     18,850     3,441
 =======  =========  ==========  =====================  =========  =========  =========  ========  ====  =========  ======================
 
 The 88859ce lines are the first pass through the clock tree and routing
@@ -80,6 +84,10 @@ and for the routed line it is sign-off's, with hold at its worst corner (FF). Th
 column counts the detailed router's own markers; sign-off's checks of the routed
 partition are listed in runs/routing.rst. Area there is the standard cells' area from
 sign-off, without fill.
+
+The 793229b and d12a9bf lines are release 1.1, whose clk_core enters at the middle of
+the tile's east edge (runs/clock.rst): the SLVT trial of the tile's tree at the clock
+tree stage and at global route, then the release build. The partition is release 1.0's.
 
 The 1afc754 lines are the release build repeated from an empty folder on a second machine
 (runs/repeatability.rst), with the same databases and figures.

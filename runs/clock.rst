@@ -90,10 +90,14 @@ top tree before the pads, SS / FF            311.8 / 179.9 ps       277.0 / 169.
 pads                                         6                      9
 top against the partitions' target, SS       +6.0 ps                +8.7 ps
 the same at FF                               -18.9 ps               +5.4 ps
-hold buffers at the tree stage               1,047                  447
-hold buffers at global route                 445                    364
+hold buffers at the tree stage (RSZ-0032)    1,047                  447
+hold buffers at global route (RSZ-0032)      445                    364
 setup / hold at global route (flow)          +0.73 / +8.03 ps       -0.18 / +4.82 ps
 ==========================================  =====================  =====================
+
+The counts are the hold repair's own messages (RSZ-0032), which stay below the buffers
+that it leaves. In the databases the SLVT trial holds 958 hold buffers after the tree
+stage and 1,322 after global route, against 847 and 1,258 in release 1.0.
 
 The LVT tree scaled by 1.73 from FF to SS, where the partitions' clock (pin and west
 registers) scales by 1.61, so a top padded to meet them at SS ran 19 ps early at FF, and

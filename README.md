@@ -14,44 +14,40 @@ hold-off and sends notification frames on one 256-bit stream. Settings arrive ov
 
 ![Routed tile](runs/tile_routed.png)
 
-The partition is signed off: its whole sign-off run on the ninth pass's release build
-ends ``SIGNOFF PASS partition: 27 passed``. The tile is not, on one item only. Its run
-ends ``SIGNOFF OPEN tile (not signed off): 27 passed; open: ir``: setup and hold pass in
-both modes at all three corners, and its static drop stays a 'tool:' row (see Status),
-which is on signoff/pending.
+Release 1.1 moves ``clk_core`` to the middle of the tile's east edge and drives the
+four partitions from one buffered trunk along the strip (see Release 1.1). The partition
+is signed off, byte for byte release 1.0's: its whole run ends SIGNOFF PASS partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record. The tile
+is not, on its static drop, a 'tool:' row on signoff/pending. Its run ends SIGNOFF OPEN tile (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record.
 
 Targets and results
 -------------------
 
-Figures are from the release build (runs/routing.rst, ninth pass): the partition built
-by `make partition-route partition-abstract` on a clean clone of commit 29e4545 from an
-empty build folder, then `make signoff` in the same clone at commit 479f50f, which
-changes no input of a partition stage and built the tile from synthesis. The
-partition's final database and timing views are byte for byte those of the eighth
-pass. Both levels ran 12 threads a stage. Slack is sign-off's, with extracted
-parasitics. The same files were built again from an empty folder on a second machine,
-at commit 1afc754, and gave byte-identical databases and views at both levels and the
-same sign-off figures (runs/repeatability.rst, release 1.0 rebuilt on a second machine).
+Figures are from the release 1.1 build of commit d12a9bf (runs/release.rst, release
+1.1): `make signoff` in a clean clone, whose empty build folder got its partition stages
+from `make partition-route partition-abstract` in the same clone, and both levels ran 12
+threads a stage. The partition came out byte for byte release 1.0's (final.odb and the
+three timing views). Slack is sign-off's, with extracted parasitics. The release 1.0
+figures are in the Release 1.0 section and runs/routing.rst, ninth pass.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C | 943 ps | partition: setup +4.74 ps, hold +0.18 ps (FF); tile: setup +3.12 ps, hold +4.32 ps (FF), +11.78 ps at TT, +21.80 ps at SS, both modes; flat across the hierarchy (scripts/flat_timing.tcl, port budgets from the top's registers): setup +3.1 ps and hold +19.6 ps at SS, setup +186.6 ps and hold +3.3 ps at FF | met at both levels and flat |
+| clk_core at SS, 0.63 V, 100 C | 943 ps | partition: setup +4.74 ps, hold +0.18 ps (FF); tile: setup +3.82 ps, hold +4.91 ps (FF), +13.67 ps at TT, +26.74 ps at SS, both modes; flat across the hierarchy (scripts/flat_timing.tcl, port budgets from the top's registers): setup +3.8 ps and hold +19.6 ps at SS, setup +189.4 ps and hold +3.9 ps at FF | met at both levels and flat |
 | descriptor latency | exactly 10 cycles | 10 to 10 (bench) | met |
 | throughput | 4 descriptors per cycle per tile | 4.000 (bench) | met |
 | notification stream | at most one frame per 3 cycles | 0.333 frames per cycle sustained (bench) | met |
 | queues per partition | 8 to 24 | 8, chosen from the cell count (runs/num_queues.rst) | met |
 | cells per partition | about 24,000 | 33,237 synthesized, 36,219 placed | over the estimate, see runs/num_queues.rst |
-| cells at the top | about 12,000 | 21,427 routed (scripts/check_implementation.py) | over the estimate: the ninth pass's hold ECO put in or resized 2,626 cells, nearly all of them buffers on the west inputs into the partitions, whose hold it mends with a margin for the partition view's missing internal on-chip variation; synthesis alone gives the top 13,400 cells, 5,402 of them scan flops, three quarters of those in the 12-beat frame FIFO (3,084 bits) and the four 256-bit frame chain stages (1,024); the fifth pass's routed top added 2,138 port buffers, 1,279 clock tree cells, 709 repair buffers, 319 hold buffers and 30 tie cells to them |
-| cells in the tile | about 108,000 | 166,303 routed (scripts/check_implementation.py) | over the estimate |
+| cells at the top | about 12,000 | 18,850 routed (scripts/check_implementation.py) | over the estimate: synthesis alone gives the top 13,400 cells, 5,402 of them scan flops, three quarters of those in the 12-beat frame FIFO (3,084 bits) and the four 256-bit frame chain stages (1,024); the routed top adds 2,138 port buffers, 1,275 clock tree cells, 701 repair buffers, 1,326 hold buffers (4 of them from the hold ECO) and 31 tie cells (scripts/hold_cells.py, runs/clock.rst) |
+| cells in the tile | about 108,000 | 163,726 routed (scripts/check_implementation.py) | over the estimate |
 | SRAM macros | 22 | 22 (5 per partition, 2 at the top) | met |
 | partition utilization at the floorplan | 53% | 52.6% at the floorplan | met at the floorplan |
 | die area | partition at most 15,856 um2, tile at most 85,933 um2 | partition 203.904 x 77.760 um (15,856 um2), tile 247.104 x 347.760 um (85,933 um2), fixed in the floorplan | met |
 | tile outline | 1.4:1, channels at most 12 um | 1.407, 8.64 um channels | met |
-| clock skew and insertion delay | balanced trees; port registers within 5% or 30 ps of the mean; clock slew at most 60 ps | partition: port skew 29.1 ps at SS (limit 47.15 ps), clock slew 34.7 ps at TT; tile: port skew 27.1 ps at SS on clk_core, clock slew 50.7 ps at TT | met |
-| manufacturability rules | zero violations on the routed database | padding and M7 tracks clean at both levels; clock trunks partly off their layers (partition 60 of 318 nets, 40.20 um, worst 2.92 um; tile 34 of 160 nets, 26.44 um, worst 3.62 um; the same in the eighth and ninth passes) | missed after three attempts |
-| static IR drop | 1.0% partition, 1.5% top, 2.5% end to end | partition 0.945% VDD, 0.873% VSS (sign-off); tile in sign-off 2.388% VDD and 3.4457% VSS at the partitions' supply terminals; own check with the partitions' current over their strap crossings 1.028% VDD and 1.190% VSS at the top's cells, 0.377% and 1.028% at the crossings; end to end, with the partition's own figures, 1.32% VDD and 1.90% VSS | partition met; tile met by the own check, open in sign-off (tool: row) |
+| clock skew and insertion delay | balanced trees; port registers within 5% or 30 ps of the mean; clock slew at most 60 ps | partition: port skew 29.1 ps at SS (limit 47.15 ps), clock slew 34.7 ps at TT; tile: port skew 34.8 ps at SS on clk_core, clock slew 59.4 ps (cfg_wdata[15]) at TT | met |
+| manufacturability rules | zero violations on the routed database | padding and M7 tracks clean at both levels; clock trunks partly off their layers (partition 60 of 318 nets, 40.20 um, worst 2.92 um, as in release 1.0; tile 29 of 156 nets, 21.70 um, worst 4.11 um) | missed after four attempts |
+| static IR drop | 1.0% partition, 1.5% top, 2.5% end to end | partition 0.945% VDD, 0.873% VSS (sign-off); tile in sign-off 2.388% VDD and 3.4457% VSS at the partitions' supply terminals; own check with the partitions' current over their strap crossings 1.127% VDD and 1.288% VSS at the top's cells (1.028% and 1.190% in release 1.0, worst now at the feed buffer beside u_part3's pin), 0.379% and 1.023% at the crossings | partition met; tile met by the own check, open in sign-off (tool: row) |
 | coverage | 90% of lines and branches | partition 99.1% / 98.6%, tile 99.5% / 98.9% | met |
-| mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95%, tile 90% (27 of 30) and 100% (20 of 20); the same with the new sketch vectors (runs/function.rst) | met |
+| mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95%, tile 90% (27 of 30) and 100% (20 of 20) (runs/function.rst) | met |
 | sign-off | SIGNOFF PASS at every level | partition PASS; tile OPEN (ir, a tool: row) | partition signed off, tile not |
 
 Status
@@ -76,14 +72,15 @@ setup and hold in both modes at all three corners, routing with no open net, LVS
 parasitics, clocks, DRC, equivalence, gate-level simulation, mutants and its levels
 check. The hold ECO mends what sign-off's own per-corner views read
 (flow/hold_view.tcl), chooses its buffer pins again each round by the views' own setup
-slack, and derates the partition view's hold checks by 7% for the internal on-chip
-variation that the view lacks, so that flat timing passes too; no stage ends with a net
+slack, and derates the partition view's hold checks by 8.5% for the internal on-chip
+variation that the view lacks, the figure that `make tile-hold-gap` measured on the
+release 1.1 tree, so that flat timing passes too; no stage ends with a net
 left without wire (flow/route_check.tcl). The own checks pass the scan shift of both
 levels (8 chains of 8,639 flops, 9 of 39,958), the scan port proof, the implementation
 targets, the tile's own drop check, flat timing across the hierarchy with the tile's
 port budgets from the top's own registers, the four-state reset simulation and the
-plain hand-off SDC check; the rules report fails (see Open). `make signoff` took
-4,884 s in the clone and ended ``11 passed, 1 failed`` (own-rules).
+plain hand-off SDC check; the rules report fails (see Open). In the release 1.1 clone
+`make signoff` took 5,320 s and ended ``11 passed, 1 failed`` (own-rules).
 
 RTL freeze is declared at commit 309638f. The RTL itself last changed at commit
 ccae0e7, and no later commit touches rtl/. Coverage runs in CI (`make ci-function`).
@@ -100,40 +97,71 @@ ports in shift mode only and scan_en = 0 keeps SI out of every flop there (hold 
 checked in both modes). scripts/check_scan_ports.py proves that reach on the netlists
 (runs/own_scripts.rst).
 
-Open (signoff/pending, runs/routing.rst, ninth pass):
+Open (signoff/pending, runs/clock.rst):
 
 - The tile's static drop in sign-off (a 'tool:' row, tried again on every rebuilt tile,
-  the last time with signoff 1.6d): 2.388% VDD and 3.4457% VSS at the partitions'
-  supply terminals. Sign-off joins each partition's current at the middle of each of
-  its M6 straps; scripts/tile_ir.tcl with TILE_IR_PARTITION_CURRENT=centres reproduces
-  that figure, and with the current over the strap crossings it passes
-  (runs/own_scripts.rst). Trial grids with extra M7 bundles and M8 straps over the
-  straps' middles (scripts/tile_ir_grid.tcl) read at best 1.497% on VDD and 1.811% on
-  VSS in that model within the kit's rules, so the grid is left as built
-  (runs/own_scripts.rst, the tile's grid at the partitions' strap middles).
-- Clock trunks off their layers at both levels, after three different attempts (lifted
-  guides, widened guides, a second route of the trunks alone), with the cause read
-  (runs/routing.rst, clock trunks, third attempt).
-- 63 west inputs of the tile keep under 4 ps of hold on the hold ECO's derated view
-  (worst -0.5 ps there), where no pin on their path has 20 ps of setup slack. Sign-off
-  and flat timing pass on them (+4.32 ps and +3.3 ps at FF, the worst endpoints of
-  each), but the margin that the derate stands for is not there in full.
-- The derate of 7% on the partition view's hold checks was set from 18 west inputs
-  (runs/routing.rst, ninth pass). Measured on all 1,592 timed inputs of the four copies
-  at FF (`make tile-hold-gap`, runs/own_scripts.rst), the derated view reads at or below
-  flat timing on 1,581 and up to 1.54 ps above it on 11 control and reset inputs
-  (hdr_in_first, hdr_in_valid, rst_core_n and one cfg_wdata bit), each with 15 ps or more
-  of flat hold. Flat timing, which passes, covers them.
-- The west inputs need about 2,600 hold buffers. In flat timing at FF of the routed tile
-  of commit 1afc754, the worst hold path runs from hdr_in_data[30] into u_part0's
-  header1[30], whose clock behind the partition's header gate arrives at 385.29 ps on its
-  late path, against 333.32 ps on the early path of the port reference register
-  (runs/own_scripts.rst, west inputs in flat timing). Without the 5% derates these are
-  about 366.9 and 350.9 ps, so about 36 ps of the 52.0 ps is on-chip variation on the
-  two trees below the clock port, which share no buffer, and 16 ps is the capture
-  register clocked later than the reference. An earlier reading, that balancing the top
-  to the partition's mean register would help, was wrong: that would clock the reference
-  earlier still. The tree is not changed.
+  the last time on release 1.1 with signoff 1.6d): 2.388% VDD and 3.4457% VSS at the partitions' supply
+  terminals, against 2.388% and 3.4457% in release 1.0. Sign-off joins each
+  partition's current at the middle of each of its M6 straps; scripts/tile_ir.tcl with
+  TILE_IR_PARTITION_CURRENT=centres reproduces that figure, and with the current over
+  the strap crossings it passes (runs/own_scripts.rst). Trial grids with extra M7
+  bundles and M8 straps over the straps' middles (scripts/tile_ir_grid.tcl) read at best
+  1.497% on VDD and 1.811% on VSS in that model within the kit's rules, so the grid is
+  left as built (runs/own_scripts.rst, the tile's grid at the partitions' strap
+  middles).
+- Clock trunks off their layers at both levels, after four different attempts (lifted
+  guides, widened guides, a second route of the trunks alone, and trunk cells moved clear
+  of the straps with the trunks routed before the signal nets). The fourth showed the
+  cause: routed alone on an empty die, the trunks already take M4 for short sideways
+  steps, which the router prices below the same step on M6, and with the routing layers
+  limited to the trunk layers it finds no path to 121 nets' pins (runs/clock.rst, clock
+  trunks, fourth attempt). It is not in the flow.
+- The tile's worst register clock slew at TT is 59.4 ps (cfg_wdata[15]), under the 60 ps limit but above
+  release 1.0's 50.7 ps, and its port skew on clk_core at SS is 34.8 ps (limit
+  47.15 ps, 27.1 ps in release 1.0).
+
+Release 1.1
+-----------
+
+Release 1.1 is the build of commit d12a9bf described above; doc/release_notes.rst lists
+what changed. It changes the clock distribution and nothing in the RTL's function.
+``clk_core`` enters at the middle of the tile's east edge, level with the channel
+between u_part1 and u_part2, and a BUFx12f trunk with repeaters at most 40 um apart
+feeds the four partition pins, about 166 um from the port each, its north and south
+halves buffered on their own. The top's registers and macros hang on one tap at the
+root, in an SLVT tree padded to the partition's latest west port register at SS and FF
+(flow/clock_tile.tcl, from the table that the partition's abstract writes). The hold
+ECO derates the partition view's hold checks by 8.5%, as measured. The partition is
+release 1.0's. The release 1.0 figures come from the routed databases of a rebuild of
+commit e1afb4c that matched the release build byte for byte (runs/clock_release_1_0.rst).
+
+| Goal | Release 1.0 | Release 1.1 | State |
+|---|---|---|---|
+| mean clk_core insertion at the top's registers at SS (sign-off's clock_arrival_clk_core) | 606.9 ps | 457.6 ps (348.1 TT, 287.9 FF) | met (at most 480 ps) |
+| the same at the top's 279 port registers, midpoint of early and late | 605.3 ps | 453.9 ps | met |
+| clk_core at the partition pins, late, SS | 343.9 ps | 200.9 ps | |
+| cells that the tile's hold ECO puts in or resizes | 2,626 (1,416 endpoints under 4 ps) | 4 (4 endpoints) | met (at most 1,500) |
+| west inputs under the ECO's 4 ps margin on its derated view | 63 | 0 after its first round | met |
+| hold ECO's derate on the partition view, and inputs where the derated view reads above flat | 7%, 11 inputs up to 1.54 ps | 8.5%, 0 inputs (1.084 needed) | met |
+| top's routed cells | 21,427 | 18,850 | met (below 21,427) |
+| tile power at the workload (sign-off power_mw) | 225.19 mW | 225.18 mW | met by 0.007 mW: the hold buffers saved, the SLVT tree costs leakage and clock power |
+| clock power (sign-off clock_power_mw), top / partition | 1.770 / 3.677 mW | 2.048 mW / 3.677 mW | |
+| rules report | partition 60 of 318 trunk nets (40.20 um), tile 34 of 160 (26.44 um) | partition 60 of 318 (40.20 um), tile 29 of 156 nets, 21.70 um, worst 4.11 um | missed after four attempts (signoff/pending) |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | not worse |
+| tile sign-off | OPEN on ir (2.388% VDD, 3.4457% VSS) | SIGNOFF OPEN tile (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record | open on ir alone, with the same figures |
+| flat timing, SS setup / FF hold | +3.1 / +3.3 ps | +3.8 / +3.9 ps | not worse |
+| worst register clock slew, TT | 50.7 ps | 59.4 ps (cfg_wdata[15]) | within 60 ps, higher than before |
+| scan shift, scan ports, own drop check, die areas, plain hand-off SDC check | pass | pass; own drop check 1.127% / 1.288% (worse than 1.028% / 1.190%, under 1.5%) | |
+| clock-tree stage repeats (DEF SHA-256 of two runs) | | partition 8c4a85d8, tile bcd3870c | met |
+| coverage and mutants | tile 99.5% / 98.9%, 27 of 30 and 20 of 20 | the same | |
+
+Its verdicts, word for word from the runs (runs/release.rst, release 1.1):
+
+- `make signoff`: ``11 passed, 1 failed`` (own-rules) in 5,320 s.
+- the partition's whole run: ``SIGNOFF PASS partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``
+- the tile's whole run: ``SIGNOFF OPEN tile (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record``
+- `signoff run --release` on the partition: ``SIGNOFF PASS partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``
+- `signoff run --release` on the tile: ``SIGNOFF FAIL tile (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, faults``
 
 Release 1.0
 -----------
