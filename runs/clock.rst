@@ -154,3 +154,35 @@ header controls, rst_core_n and cn_grant). A derate of 1.0840 brings all of them
 timing or below, so the hold ECO's derate is now 1.085 (commit d12a9bf). With it the
 trial's ECO put in four buffers, on u_part3's hdr_in_data[4], [7], [8] and [30], and left
 no endpoint under its margin.
+
+Release 1.1
+-----------
+
+The release build of commit d12a9bf (the record Release 1.1 verdicts) repeats the SLVT
+trial's tile: the clock-tree stage's database is byte for byte the trial's, and the final
+DEF is the same. Its figures, from sign-off's report and the own scripts on that build:
+
+=================================================  ================  ================
+Figure                                             Release 1.0       Release 1.1
+=================================================  ================  ================
+clock_arrival_clk_core SS / TT / FF (sign-off)     606.9 / 448.4 /   457.6 / 348.1 /
+                                                   356.4 ps          287.9 ps
+top port registers, midpoint mean SS               605.3 ps          453.9 ps
+partition pins, late SS                            343.9 ps          200.9 ps
+port skew clk_core SS / TT / FF                    27.1 / 31.6 /     34.8 / 39.2 /
+                                                   33.6 ps           43.2 ps
+worst register clock slew, TT                      50.7 ps           59.4 ps
+hold ECO cells                                     2,626             4
+hold buffers in the top                            3,880             1,326
+top cells                                          21,427            18,850
+clock_power_mw top / partition                     1.770 / 3.677     2.048 / 3.677
+power_mw tile                                      225.19            225.18
+derated view above flat (make tile-hold-gap)       11 inputs, 1.54   0 inputs
+                                                   ps (7%)           (8.5%)
+own drop check, top's cells VDD / VSS              1.028 / 1.190%    1.127 / 1.288%
+=================================================  ================  ================
+
+Port skew, clock slew and the own drop check are worse than in release 1.0 and stay
+within their limits (47.15 ps, 60 ps and 1.5%). The worst clock slew is at
+cfg_wdata[15], a top register far from its SLVT leaf buffer, and the worst drop now sits
+at the feed buffer beside u_part3's pin. Neither was worked on in this release.
