@@ -116,9 +116,11 @@ Open (signoff/pending, runs/clock.rst):
   steps, which the router prices below the same step on M6, and with the routing layers
   limited to the trunk layers it finds no path to 121 nets' pins (runs/clock.rst, clock
   trunks, fourth attempt). It is not in the flow.
-- The tile's worst register clock slew at TT is 59.4 ps (cfg_wdata[15]), under the 60 ps limit but above
-  release 1.0's 50.7 ps, and its port skew on clk_core at SS is 34.8 ps (limit
-  47.15 ps, 27.1 ps in release 1.0).
+- Three figures got worse in release 1.1 and stay within their limits: the tile's worst
+  register clock slew at TT, 59.4 ps at cfg_wdata[15] (limit 60 ps, 50.7 ps in release
+  1.0), its port skew on clk_core at SS, 34.8 ps (limit 47.15 ps, 27.1 ps), and the own
+  drop check at the top's cells, 1.127% VDD and 1.288% VSS (limit 1.5%, 1.028% and
+  1.190%), worst at the feed buffer beside u_part3's pin (runs/clock.rst, release 1.1).
 
 Release 1.1
 -----------
