@@ -193,10 +193,9 @@ vectors match their generator, runs the four-state reset simulation, runs the
 sign-off command's lock, design, bench, coverage and mutant checks at both levels,
 takes the partition through global placement with the flow's own checks, and runs
 the sign-off command's early checks at both levels. It ends with a line
-`N passed, N failed`. On a clean clone of commit 39e7ab4, with an empty HOME, it passed
-in 586 s (5 steps) on a 15-core machine: 238 s in the early checks, whose tile check
-needs the partition's placed abstract and the tile's synthesis, 206 s in the function
-checks and 138 s in the flow. The early
+`N passed, N failed`. On a clean clone of commit e7216b0, with an empty HOME, it passed
+in 569 s (5 steps) on a 15-core machine, 215 s of it in the early checks, whose tile
+check needs the partition's placed abstract and the tile's synthesis. The early
 check takes that abstract from the placed partition (ABSTRACT_SOURCE=placed), so CI
 never routes.
 
