@@ -69,6 +69,7 @@
       "+test=entries",
       "+test=headers",
       "+test=holdoff",
+      "+test=holdoff_wait",
       "+test=ring",
       "+test=marks",
       "+test=burst"

@@ -57,6 +57,7 @@
       "+test=entries",
       "+test=headers",
       "+test=holdoff",
+      "+test=holdoff_wait",
       "+test=ring",
       "+test=marks",
       "+test=burst"

@@ -552,21 +552,23 @@ class Top:
                         self.frames_held += 1
                         self.lookup = ("idle",)
                     else:
-                        self.lookup = ("wait", p, source, lookup_time)
+                        self.lookup = ("wait", p, source)
             elif kind == "write":
-                granted_at, source, lookup_time = state[1:]
+                granted_at, source, grant_time = state[1:]
                 if c == granted_at + 1:
-                    self.table[source] = lookup_time
+                    self.table[source] = grant_time
                     self.lookup = ("idle",)
                     start = self.pipelined_lookup
+            # A grant keeps the time count of the cycle before its decision edge, which
+            # is the lookup time only when the FIFO had room at the compare.
             if self.lookup[0] == "wait":
-                p, source, lookup_time = self.lookup[1:]
+                p, source = self.lookup[1:]
                 if old_count + 3 <= FIFO_BEATS:
                     grant[p] = 1
                     self.flags[p] = 0
                     self.count += 3
                     self.frames_granted += 1
-                    self.lookup = ("write", c, source, lookup_time)
+                    self.lookup = ("write", c, source, self.time)
             if start:
                 for step in range(1, 5):
                     p = (self.last_served + step) % 4

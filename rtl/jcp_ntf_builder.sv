@@ -1,10 +1,10 @@
 // Notification arbiter at the south end of the strip. A pending flag per partition
 // feeds a round-robin lookup of the requesting source in the hold-off table, one
 // lookup at a time: read, compare, then grant or drop, and on a grant a write of the
-// lookup time. A grant to partition p leaves p cycles after the decision, which makes
-// every partition's beats reach the FIFO six cycles after the decision, so grants
-// three cycles apart give back-to-back frames. Grants are held back until the FIFO has
-// room for the beats, so the chain never stalls.
+// time of the grant decision. A grant to partition p leaves p cycles after the
+// decision, which makes every partition's beats reach the FIFO six cycles after the
+// decision, so grants three cycles apart give back-to-back frames. Grants are held
+// back until the FIFO has room for the beats, so the chain never stalls.
 module jcp_ntf_builder (
   input  logic        clk,
   input  logic        rst_n,
@@ -31,7 +31,7 @@ module jcp_ntf_builder (
   logic        comparing;
   logic        waiting;
   logic        writing;
-  logic [47:0] lookup_time;
+  logic [47:0] grant_time;
   logic [3:0]  room_used;
   logic [3:0]  grant_decided;
   logic [3:1]  grant_delay1;
@@ -150,18 +150,20 @@ module jcp_ntf_builder (
   assign cn_grant = {grant_delay3, grant_delay2[2], grant_delay1[1], grant_decided[0]};
   assign frame_granted = grant_decided != 4'b0000;
 
-  // lookup time, kept until the table write
-  logic clk_lookup_time;
+  // Time of the grant decision, kept for the table write: loaded in the compare cycle
+  // and in every cycle that waits for FIFO room, so at the write it holds the time
+  // count of the cycle before the grant edge
+  logic clk_grant_time;
 
-  jcp_clock_gate u_lookup_time_gate (
+  jcp_clock_gate u_grant_time_gate (
     .clk(clk),
-    .enable(comparing),
+    .enable(comparing || waiting),
     .test_en(scan_en),
-    .clk_gated(clk_lookup_time)
+    .clk_gated(clk_grant_time)
   );
 
-  always_ff @(posedge clk_lookup_time) begin
-    lookup_time <= time_count;
+  always_ff @(posedge clk_grant_time) begin
+    grant_time <= time_count;
   end
 
   // FIFO room. Lookups are at least three cycles apart, so frames never meet in the
@@ -188,7 +190,7 @@ module jcp_ntf_builder (
   assign table_access = reading || writing;
   assign table_write = sweeping || writing;
   assign table_addr = sweeping ? sweep_addr : source[7:0];
-  assign table_data = sweeping ? 64'd0 : {15'd0, 1'b1, lookup_time};
+  assign table_data = sweeping ? 64'd0 : {15'd0, 1'b1, grant_time};
 
   jcp_holdoff_ram u_table_low (
     .clk(clk),
