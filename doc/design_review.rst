@@ -156,8 +156,8 @@ the case.
        to 20 um of 0.032 um M7, and the own tile check read 9.0% on VDD and 16.0% on VSS
        against the top's 1.5% share.
      - high
-     - M8 straps of each net every 5.714 um (VDD and VSS alternating), and one 8 um M9
-       strap on every bump column.
+     - M8 straps of each net every 5.714 um (VDD and VSS alternating), and four 2 um M9
+       straps 5 um apart on every bump column, the middle two under the bump.
      - ``scripts/tile_ir.tcl`` and sign-off's ir on the routed tile
    * - R19
      - Each sketch macro's 12 mA went up through the single 0.12 um core M5 strap over
@@ -172,7 +172,9 @@ Release 1.1 clock distribution
 Release 1.1 moves clk_core to the middle of the tile's east edge, level with the channel
 between u_part1 and u_part2, and drives the four partitions from one buffered trunk along
 the strip. The change was read again against the requirements, the plan and release
-1.0's records, and the cases below were fixed in the plan before the flow changed.
+1.0's records. The cases below were written down after the first trial build of the
+change (run record of the release 1.1 clock distribution), each with the fix that the
+flow now has or the reason for none.
 
 .. list-table::
    :header-rows: 1
@@ -212,9 +214,11 @@ the strip. The change was read again against the requirements, the plan and rele
      - Trunks routed first still jog in the via stacks down to buffer and clock-gate
        pins, where release 1.0's pieces lay (within 3 um of a pin, on M3 to M5).
      - high
-     - Trunk buffers and clock gates are moved along their rows until every trunk pin
-       is clear of the M5 straps, and held there (flow/trunk_cells.tcl). The trunk nets
-       are then routed alone, before any signal net (flow/droute.tcl).
+     - None in the flow. Trunk cells moved clear of the M5 straps and held, with the
+       trunks routed before the signal nets, were tried and taken out again: routed
+       alone on an empty die the trunks already took M4 for sideways steps. The flow
+       routes the trunks with the signal nets on guides lifted onto the trunk layers
+       (flow/trunk_guides.tcl), and the rule stays missed, on the pending list.
      - The rules report on both routed levels, with each remaining piece's layer and
        distance to its pin
    * - R23

@@ -31,8 +31,8 @@ hand-off notes give the insertion delay of both trees at the tile's ports. Each 
 to its own clock, active low, and must be held for at least 4 clk_ring cycles. The
 resets may be applied alone or together and in either order. The number of cycles
 from a reset edge to its effect is given in the interface document (Jerboa-CP
-interface, Resets); the queue manager must not count on descriptors offered in the
-first four cycles after rst_core_n is sampled high.
+interface, Resets). Descriptors offered before edge m+4 are ignored, m being the edge
+at which rst_core_n is sampled high.
 
 Timing budgets at the boundary
 ------------------------------

@@ -166,7 +166,7 @@ of queue q with depth D and length L:
 
 Every descriptor gets its mark this way, sampled or not. A descriptor whose queue
 is NUM_QUEUES or more gets a zero mark (heavy included), changes no queue state and
-increments ``QUEUE_ERRORS``. It still updates the sketch.
+increments ``QUEUE_ERRORS``. It is never a sample. It still updates the sketch.
 
 Example: with EQ_DEPTH 100, a last sample at depth 140, W = 4 (1.0) and F = 0, an
 unsampled descriptor at depth 110 has offset 10, delta -30 and value -20, so its
@@ -183,8 +183,8 @@ in the order in which the samples arrived at the partition.
 
 A sampled descriptor carries a header when its header bit is set and
 ``hdr_in_valid`` and ``hdr_in_first`` are high in the cycle in which it is sampled.
-The first beat is that cycle's ``hdr_in_data`` and the second beat the next cycle's,
-with ``hdr_in_valid`` high in both cycles.
+The first beat is that cycle's ``hdr_in_data`` and the second beat the next cycle's.
+In the cycle after a first beat, ``hdr_in_valid`` is high and ``hdr_in_first`` is low.
 Header beats that do not belong to a sampled descriptor are ignored. The header of
 a sample is stored unless the header store is busy with a notification read
 (see the header store in the specification). A sample whose header was not stored
@@ -195,11 +195,11 @@ Notification handshake (partition and top)
 
 The partition raises ``cn_req`` for one cycle with ``cn_source`` and keeps
 ``cn_source`` until the answer. It makes no new request before the answer. The top
-answers with a one-cycle ``cn_grant`` or ``cn_drop``. After a grant sampled by the
-partition at edge g, the partition drives the three beats of the frame on
-``cn_valid``, ``cn_last`` and ``cn_data`` in the cycles after edges g, g+1 and g+2, so
-the top samples them at edges g+1, g+2 and g+3. ``cn_last`` is high with the third
-beat.
+answers with a one-cycle ``cn_grant`` or ``cn_drop``. The answer may come in any cycle
+after the one in which ``cn_req`` is high. After a grant sampled by the partition at
+edge g, the partition drives the three beats of the frame on ``cn_valid``, ``cn_last``
+and ``cn_data`` in the cycles after edges g, g+1 and g+2, so the top samples them at
+edges g+1, g+2 and g+3. ``cn_last`` is high with the third beat.
 
 Notification frame
 ~~~~~~~~~~~~~~~~~~
@@ -232,22 +232,24 @@ Notification stream
 ``ntf_valid``, ``ntf_last`` and ``ntf_data`` follow the usual valid/ready rule: a beat
 moves at an edge where ``ntf_valid`` and ``ntf_ready`` are both high, and while
 ``ntf_valid`` is high and ``ntf_ready`` low the beat does not change. The three beats
-of a frame leave in order and frames never interleave. Frames leave at most one
-per three cycles, and the tile sustains that rate when partitions have requests
-waiting and ``ntf_ready`` stays high. ``ntf_ready`` may stay low for any time; requests then wait at the
-top and in the partitions, entries stay busy, and later samples are dropped when
-no entry is free. Nothing is lost once granted.
+of a frame leave in order and frames never interleave. Frames leave at most one per
+three cycles. The tile sustains that rate when all four partitions have requests
+without headers waiting and ``ntf_ready`` stays high. A request with a header leaves
+its partition three cycles later, so with a header in every request the tile gives
+about 0.32 frames per cycle. ``ntf_ready`` may stay low for any time; requests then
+wait at the top and in the partitions, entries stay busy, and later samples are
+dropped when no entry is free. Nothing is lost once granted.
 
 Hold-off
 ~~~~~~~~
 
-The top keeps for each source (0 to 511) the time of its last granted frame. A
-request for a source whose last grant is less than ``HOLDOFF_INTERVAL`` cycles before
-the request's lookup time is answered with ``cn_drop``, and the partition increments
-``NTF_DROPPED``. Any other request is granted, and the source's time becomes the
-lookup time. After reset no source has a time, so the first request of each source
-is granted. A source silent for 2^48 cycles (74 hours) can have one notification
-wrongly held off, which is accepted.
+The top keeps for each source (0 to 511) the time of its last granted frame. A request
+for a source whose last grant is less than ``HOLDOFF_INTERVAL`` cycles before the
+request's lookup time is answered with ``cn_drop``, and the partition increments
+``NTF_DROPPED``. Any other request is granted, and the source's time becomes the time
+of the grant decision. After reset no source has a time, so the first request of each
+source is granted. A source silent for 2^48 cycles (74 hours) can have one
+notification wrongly held off, which is accepted.
 
 Requests from the four partitions are served in round-robin order. Requests that
 meet on one source are answered in the order in which their lookups run. The order
@@ -292,12 +294,15 @@ Address        Name                   Acc   Reset       Field
 0x108          NTF_DROPPED            RO    0           drops received
 =============  =====================  ====  ==========  ==================================
 
-Per-queue registers exist for q below NUM_QUEUES. Counters of descriptors count at
-the edge n+3 for a descriptor sampled at edge n, HEAVY_MARKS at n+4. HEADERS_LOST
-counts every sample that took an entry and whose header was not stored, whatever
-its feedback. A setting written while descriptors of the affected
-queue are in flight can be seen by them before or after the write, so software
-changes settings while traffic that they affect is stopped.
+Per-queue registers exist for q below NUM_QUEUES. Counters of descriptors count at the
+edge n+3 for a descriptor sampled at edge n, HEAVY_MARKS at n+4 and HEADERS_LOST at
+n+2. NTF_GRANTED and NTF_DROPPED count at edge g+1 for an answer sampled at edge g.
+DEPTH, SAMPLE_DEPTH, RATE and BYTE_COUNT change at edge n+1 for a descriptor sampled
+at edge n. A new EPOCH_SHIFT applies from the edge after its write is carried out.
+HEADERS_LOST counts every sample that took an entry and whose header was not stored,
+whatever its feedback. A setting written while descriptors of the affected queue are
+in flight can be seen by them before or after the write, so software changes settings
+while traffic that they affect is stopped.
 
 Top registers (unit 4)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -329,22 +334,24 @@ Byte  Content
       3 (no such unit)
 ====  =========================================================================
 
-The node forwards every byte, valid or idle, with a fixed latency of 12 ring
-cycles: a byte sampled from ``ring_in_*`` at edge r is sampled from ``ring_out_*`` by
-the next node at edge r+12. The hop count of every frame leaves decremented by one,
-modulo 256. A frame whose hop count arrives as 0 is addressed to this node. For such
-a frame the node returns the status in byte 7 and, for a read that is done, the read
-data in bytes 3 to 6. All other bytes, and every byte of frames for other nodes,
-leave unchanged.
+The node forwards every byte, valid or idle, with a fixed latency of 12 ring cycles: a
+byte sampled from ``ring_in_*`` at edge r is sampled from ``ring_out_*`` by the next
+node at edge r+12. ``ring_out_data`` is free while ``ring_out_valid`` is low. The hop
+count of every frame leaves decremented by one, modulo 256. A frame whose hop count
+arrives as 0 is addressed to this node. For such a frame the node returns the status
+in byte 7 and, for a read that is done, the read data in bytes 3 to 6. All other
+bytes, and every byte of frames for other nodes, leave unchanged.
 
 A frame shorter than eight bytes writes no register, and a frame that arrives while
 the node is still busy with an earlier access makes no register access. A short
 frame is forwarded with its hop count decremented and no other change. A busy node
 returns error. The node is busy from the start of an access until its answer has
 crossed back, which is about three ring cycles after the frame's status byte has
-left for a write. So a frame for the same node may follow a read frame after one
-idle cycle and a write frame after three idle cycles. A frame longer than eight bytes is handled
-on its first eight bytes, and the rest is forwarded unchanged. Units 5 to 7 return 3.
+left for a write. So a frame for the same node may follow a read frame of eight bytes
+after one idle cycle and a write frame after three idle cycles. A closer frame, or one
+after a read frame shorter than eight bytes, may find the node busy. A frame longer
+than eight bytes is handled on its first eight bytes, and the rest is forwarded
+unchanged. Units 5 to 7 return 3, also while the node is busy.
 
 A read is carried out once byte 2 has arrived, a write once byte 7 has arrived, so a
 write in a short frame is never done. An access that is not done when its status
@@ -374,7 +381,8 @@ r+2: ``ring_out_valid`` is sampled low from edge r+3 until bytes that arrived af
 the reset come out, a frame being forwarded is cut, and every core setting is kept. Let
 rst_ring_n be sampled high at edge s. The node takes ring bytes from edge s+2, and a
 frame whose first byte arrives then is handled when the byte before it, seen during
-the reset, was idle.
+the reset, was idle. Bytes that continue a frame begun during the reset are forwarded
+unchanged.
 
 An access that was started before either reset is either done before that reset
 ends or never done, and never done twice. In a ring reset alone an access that the

@@ -158,8 +158,9 @@ Registers and counters
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The partition registers its ``cfg_*`` inputs. An access sampled at the partition's
-input register at edge c is carried out at edge c+1, and ``cfg_rvalid`` with
-``cfg_rdata`` is driven after edge c+2. A write's rvalid carries zero data.
+input register at edge c is carried out at edge c+1 and returns the values held before
+that edge, and ``cfg_rvalid`` with ``cfg_rdata`` is driven after edge c+2. A write's
+rvalid carries zero data. An access may come in every cycle.
 
 Reset tree
 ~~~~~~~~~~
@@ -217,8 +218,9 @@ starting after the one served last, and registers its ``cn_source``.
 - Edge e+2: a held-off request gets ``cn_drop`` (driven after e+2), and the next
   lookup can start at edge e+3.
 - Otherwise the grant is decided at the first edge G >= e+2 at which the FIFO has
-  room (below), and the word {1, T} is written at edge G+1. The next lookup can start
-  at edge G+1, since its read uses the port one edge after the write.
+  room (below), and the word {1, TG} is written at edge G+1, TG being the time count
+  in the cycle before edge G. The next lookup can start at edge G+1, since its read
+  uses the port one edge after the write.
 
 So a lookup takes three cycles of the port, and lookups never overlap. A new
 HOLDOFF_INTERVAL applies to lookups compared two or more cycles after the register
@@ -236,9 +238,12 @@ A beat of partition p needs 3-p cycles less than one of u_part0 to reach the FIF
 The arbiter evens this out at the start: a grant decided at edge G is driven to
 partition p after edge G+p, so beat b of every frame is written into the FIFO at edge
 G+6+b. Grants are at least three cycles apart, so frames arrive back to back and
-never meet in the chain, and with ready high one frame every three cycles is
-sustained. The arbiter also keeps a count of the beats in the FIFO or granted, and
-decides a grant only when three more fit in 12. The count rises by three at a grant
+never meet in the chain. With ready high one frame every three cycles is sustained
+while all four partitions have requests without headers waiting; a request with a
+header is raised three cycles later, so with a header in every request the tile gives
+about 0.32 frames per cycle. The arbiter also keeps a count of the beats in the FIFO
+or granted, and decides a grant only when three more fit in 12; the decision at edge
+G uses the count held before G. The count rises by three at a grant
 and falls by one at each edge where a beat moves from the FIFO into the port
 register, so ``ntf_ready`` never stalls the chain. The port register takes the FIFO's
 head at an edge where it is empty or its beat is taken, so a beat written into an
@@ -283,7 +288,8 @@ The node is busy from the flip of R until it sees the answer. A frame addressed 
 the node whose byte 0 arrives while it is busy returns error. A read is judged when
 its first data byte leaves and a write when its status byte leaves. A read answered
 by then is done, anything else returns error. In practice a frame for the same node
-can follow a read frame after one idle cycle and a write frame after three.
+can follow a read frame of eight bytes after one idle cycle and a write frame after
+three.
 
 The core side drives one ``cfg_*`` bus for each partition, registered once in that
 partition's band on the way out and on the way back. The core side's request register
@@ -326,24 +332,28 @@ west into the builder.
 Clocks
 ------
 
-clk_core and clk_ring enter at the south edge beside the strip. The top's clk_core
-trunk runs north along the strip on M6 and M7 and taps each partition's clock pin at
-the middle of its east edge. In a partition the trunk runs on M5 and M6 to buffered
-leaves. The top's tree is balanced to the partitions' insertion delay from their
-timing models. Macro clock pins join the register tree. Clock gates are
-``jcp_clock_gate`` wrappers around the kit's ICG with the test enable on scan_en.
+clk_core enters at the middle of the east edge, level with the channel between u_part1
+and u_part2, and clk_ring at the south edge beside the strip. The top's clk_core trunk
+runs on M6 and M7 from the port to the root of a feed along the strip, which taps each
+partition's clock pin at the middle of its east edge, and to the top's own tree. In a
+partition the trunk runs on M5 and M6 to buffered leaves. The top's tree is padded to
+the partitions' latest west port register, from the table that the partition's
+abstract writes beside each corner's timing view. Macro clock pins join the register
+tree. Clock gates are ``jcp_clock_gate`` wrappers around the kit's ICG with the test
+enable on scan_en.
 
 At the top the partitions' clock pins are kept off the tree builder. Given the views'
 insertion delay, it put them on one tree with the clock gates and padded that tree
 with long chains of delay buffers sized from its own early estimate, which left the
 gated groups over 100 ps apart. The partitions are fed instead by a balanced tree of
-BUFx12f buffers beside the strip, from repeaters at most 80 um apart. The top's
-register tree is built without them, and delay buffers then go in front of the
-earlier side, first between the plain and the gated registers and then between the
-whole top and the partitions' registers (pin arrival plus the view's
-max_clock_tree_path), until one more would not narrow the larger of the two corners'
-differences. Cells slow down more than the partition's own tree from the fast to the
-slow corner, so the top ends a little late at one corner and early at the other.
+BUFx12f buffers beside the strip, from repeaters at most 40 um apart. The top's
+register tree is built without them, and delay buffers then go in front of the earlier
+side, first between the plain and the gated registers and then between the whole top
+and the partitions' registers (pin arrival plus the latest west port register's
+arrival below the pin, from the abstract's table), until one more would not narrow the
+larger of the two corners' differences. Cells slow down more than the partition's own
+tree from the fast to the slow corner, so the top ends a little late at one corner and
+early at the other.
 
 The tree builder would put the SRAMs on a tree of their own, clocked well ahead of the
 registers, so their clock pins are taken off before the tree is built. Afterwards each
@@ -371,11 +381,12 @@ The top's M7 supply is minimum-width wires on free tracks, over the partitions' 
 because a wide M7 strap needs 0.072 um spacing, which no gap between reserved tracks
 allows. The grid generator drops a stripe that has neighbours on both adjacent tracks, so
 each bundle takes tracks 4k+1 and 4k+3 of a group of four, with a VDD bundle every
-10.752 um and VSS halfway between. These thin wires carry the partitions' current up to
+5.376 um and VSS halfway between. These thin wires carry the partitions' current up to
 M8, so the M8 straps (1.6 um) alternate between VDD and VSS every 2.857 um. A
 partition's current then climbs at most about 3 um of M7, and a strap of each net still
-lies on every bump row. M9 has one 8 um strap on every bump column. Bumps for VDD and VSS
-each stand on a 40 um grid, offset by 20 um, and the wide M9 straps carry the current to
+lies on every bump row. M9 has four 2 um straps 5 um apart on every bump column, the
+middle two under the bump (the kit's M9 is at most 2 um wide). Bumps for VDD and VSS
+each stand on a 40 um grid, offset by 20 um, and the M9 straps carry the current to
 the south and west edges, where no VSS bump stands within about 36 um.
 
 Manufacturability rules

@@ -34,7 +34,7 @@ figures are in the Release 1.0 section and runs/routing.rst, ninth pass.
 | clk_core at SS, 0.63 V, 100 C | 943 ps | partition: setup +4.74 ps, hold +0.18 ps (FF); tile: setup +3.82 ps, hold +4.91 ps (FF), +13.67 ps at TT, +26.74 ps at SS, both modes; flat across the hierarchy (scripts/flat_timing.tcl, port budgets from the top's registers): setup +3.8 ps and hold +19.6 ps at SS, setup +189.4 ps and hold +3.9 ps at FF | met at both levels and flat |
 | descriptor latency | exactly 10 cycles | 10 to 10 (bench) | met |
 | throughput | 4 descriptors per cycle per tile | 4.000 (bench) | met |
-| notification stream | at most one frame per 3 cycles | 0.333 frames per cycle sustained (bench) | met |
+| notification stream | at most one frame per 3 cycles | 0.333 frames per cycle sustained with requests without headers waiting in all four partitions (bench); a header in every request gives about 0.32 (specification, Notification builder) | met |
 | queues per partition | 8 to 24 | 8, chosen from the cell count (runs/num_queues.rst) | met |
 | cells per partition | about 24,000 | 33,237 synthesized, 36,219 placed | over the estimate, see runs/num_queues.rst |
 | cells at the top | about 12,000 | 18,850 routed (scripts/check_implementation.py) | over the estimate: synthesis alone gives the top 13,400 cells, 5,402 of them scan flops, three quarters of those in the 12-beat frame FIFO (3,084 bits) and the four 256-bit frame chain stages (1,024); the routed top adds 2,138 port buffers, 1,275 clock tree cells, 701 repair buffers, 1,326 hold buffers (4 of them from the hold ECO) and 31 tie cells (scripts/hold_cells.py, runs/clock.rst) |
@@ -54,7 +54,7 @@ Status
 ------
 
 Closed: the specification and interface (doc/), the Python reference model, the RTL
-of both levels at full size with NUM_QUEUES = 8, the vector testbench with ten runs,
+of both levels at full size with NUM_QUEUES = 8, the vector testbench with eleven runs,
 constraints by mode, and the team's flow from RTL to GDS with a stage database each
 (synthesis, floorplan, scan, placement, clock tree, global and detailed routing, three
 ECO stages and a clean-up route on the routed database, fill and extraction, GDS, the
