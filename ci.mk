@@ -7,6 +7,7 @@ SIGNOFF_CI := $(BUILD)/signoff-ci
 ci-cases:
 	python3 tests/gen_cases.py --check
 	python3 scripts/bump_sources.py --check signoff/tile.toml
+	python3 scripts/partition_sources.py --check signoff/partition.toml
 
 # bench, coverage and mutants at both levels
 ci-function:
