@@ -43,26 +43,32 @@ if {![llength $names]} {
 }
 
 # The router joins a net again only along its guides, and the ECO's database keeps guides
-# only for the nets that its incremental global route touched (76 of 20,910 on the seventh
-# pass, where a net whose wire this stage destroyed was then left unrouted). A global
-# route from scratch, with the ECO's settings, first gives every net its guides.
+# only for the nets that its incremental global route touched. The global router leaves
+# every net that has wire alone, so each round takes the wires away first and then routes
+# the nets without guides globally, with the ECO's settings.
 set_global_routing_layer_adjustment [join $signal_layers -] 0.2
 set_macro_extension 2
-set unguided [unguided_nets [lmap name $names { $block findNet $name }]]
-if {[llength $unguided]} {
-  puts "ECO clean: [llength $unguided] of the [llength $names] nets have no guides, so every\
-    net is routed globally again"
-  guide_all_nets $reports/eco_clean_congestion.rpt
-}
 
 # Up to three rounds: the wires of every net in a marker go, and the router joins them
 # again on their guides
 for {set round 1} {$round <= 3 && [llength $names]} {incr round} {
   puts "ECO clean, round $round: [llength $names] nets routed again"
-  foreach name $names {
-    set wire [[$block findNet $name] getWire]
+  set nets [lmap name $names { $block findNet $name }]
+  foreach net $nets {
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+    }
+  }
+  set unguided [unguided_nets $nets]
+  if {[llength $unguided]} {
+    puts "ECO clean: [llength $unguided] of the [llength $nets] nets have no guides"
+    global_route -congestion_iterations 100 -allow_congestion \
+      -congestion_report_file $reports/eco_clean_congestion_$round.rpt
+    set unguided [unguided_nets $nets]
+    if {[llength $unguided]} {
+      error "ECO clean: the global router gave no guide to [llength $unguided] nets:\
+        [lrange $unguided 0 9]"
     }
   }
   set markers $reports/eco_clean_drc_$round.rpt
