@@ -8,12 +8,13 @@ in the interface document (Jerboa-CP interface), and the tile's place in the swi
 the integration notes (Jerboa-CP integration notes). These notes give the physical and
 timing data that the chip needs.
 
-The release build is the ninth pass (Routing of both levels, ninth pass). The
-partition passes its whole sign-off run. The tile is routed to GDS on the partition's
-views, and its whole sign-off run is OPEN on its static drop alone, a tool item; every
-other check, hold and setup in both modes at all three corners included, passes. Flat
-timing across the hierarchy passes at both corners. The rules report still finds clock
-trunks off their layers at both levels.
+The release build is release 1.2. It mends the hold-off time of a grant that waited for
+frame FIFO room, so the tile is rebuilt from synthesis, while the partition is byte for
+byte that of releases 1.0 and 1.1. The partition passes its whole sign-off run. The tile
+is routed to GDS on the partition's views, and its whole sign-off run is OPEN on its
+static drop alone, a tool item. Every other check, hold and setup in both modes at all
+three corners included, passes. Flat timing across the hierarchy passes at both
+corners. The rules report still finds clock trunks off their layers at both levels.
 
 Runs
 ----
@@ -29,23 +30,28 @@ name the document section that sets them instead.
    * - Run
      - Made by
    * - release build
-     - ``make partition-route partition-abstract`` on a clean clone of commit 29e4545
-       from an empty build folder, 12 threads a stage; the clone then moved to commit
-       479f50f, whose changes touch no input of a partition stage, and ``make signoff``
-       there built the tile from synthesis, wrote the views and ran the sign-off and
-       own checks below. The partition's final database and its three timing views
-       have the same SHA-256 as the eighth pass's, and the tile's stages up to the
-       threshold-voltage ECO have the same SHA-256 as those of a second build of the
-       same files (Routing of both levels, ninth pass).
+     - ``make partition-route partition-abstract`` from an empty build folder on the tree
+       of commit cff43f8 (the notification builder's RTL change on top of 619be96), then
+       ``make tile-route`` and ``make signoff`` in the repository at commit 13d5ee2, 12
+       threads a stage. The tile was built from synthesis with the ECO clean-up fix of
+       13d5ee2. That fix also ran the partition's ECO clean-up stage again, which gave the
+       same database, so the partition's later stages were kept. ``make signoff`` found
+       every stage built, wrote the hand-off views (the manifest names commit 13d5ee2) and
+       ran the sign-off runs and own checks below. The partition's ``final.odb`` is byte
+       for byte that of releases 1.0 and 1.1 (SHA-256 begins a3b0e3a5), and the tile's
+       ``final.odb`` SHA-256 begins ee26e74b.
    * - release partition sign-off
      - whole sign-off run with ``--record`` on the release build's partition, in
-       ``make signoff``. ``SIGNOFF PASS partition``.
+       ``make signoff``. ``SIGNOFF PASS partition``. Its static drop takes its sources
+       where the built tile's M7 bundles cross the partition's straps.
    * - release tile sign-off
      - whole sign-off run with ``--record`` on the release build's tile, in
-       ``make signoff`` after the partition's run. ``SIGNOFF OPEN tile``, open on ir alone. Its power and
-       drop count each partition at the power of the partition's own run.
+       ``make signoff`` after the partition's run. ``SIGNOFF OPEN tile``, open on ir
+       alone. Its power and drop count each partition at the power of the partition's
+       own run.
    * - release own checks
-     - the project's own checks in the same ``make signoff`` on the release build
+     - the project's own checks in the same ``make signoff`` on the release build, as
+       its log reports them
 
 Timing on paths through the SRAMs rests on the kit's typical-only SRAM views, with 10%
 derates each way, and power and drop rest on the stated macro power, so those figures
@@ -63,9 +69,9 @@ Level      Die (um)                   Contents                              Run
 partition  203.904 x 77.760           36,219 cells, four                    release build,
            (15,856 um2)               ``fakeregfile_128x64`` and one        release own checks
                                       ``fakeram7_64x256``
-tile       247.104 x 347.760          four partitions, 21,427 cells of the  release build,
+tile       247.104 x 347.760          four partitions, 18,567 cells of the  release build,
            (85,933 um2, 1.407:1)      top and two ``fakeram_256x64``,       release own checks
-                                      166,303 cells in all
+                                      163,443 cells in all
 =========  =========================  ====================================  ===================
 
 The die outlines are the ceilings locked at RTL freeze (Jerboa-CP specification,
@@ -99,13 +105,13 @@ release tile sign-off):
 =====  =========  =======
 Layer  Partition  Tile
 =====  =========  =======
-M2     46,078     31,707
-M3     82,469     98,771
-M4     80,427     51,736
-M5     24,246     61,481
-M6     46,837     15,077
-M7     0          20,471
-All    280,056    279,243
+M2     46,078     31,131
+M3     82,469     95,784
+M4     80,427     51,574
+M5     24,246     63,845
+M6     46,837     16,751
+M7     0          20,247
+All    280,056    279,333
 =====  =========  =======
 
 Pins
@@ -246,9 +252,10 @@ um and VSS at x and y = 40k um. The 54 VDD and 48 VSS bumps whose footprint lies
 the core are the sources, each taken at ten points, five points 2 um apart on each of
 the two M9 straps under the bump, so 540 points for VDD and 480 for VSS (release tile
 sign-off). The partition's own analysis takes its sources at the crossings of its M6
-straps with tile M7 bundles every 10.752 um, 266 points for VDD and 252 for VSS
-(release partition sign-off). Both analyses take the power of the testbench's
-sustained workload (``+test=workload``) in ``func`` at TT.
+straps with the tile's M7 bundles, a VDD bundle every 5.376 um from x = 5.264 um and a
+VSS bundle halfway between, 518 points for VDD and 532 for VSS (release partition
+sign-off). Both analyses take the power of the testbench's sustained workload
+(``+test=workload``) in ``func`` at TT.
 
 ==========================  ==================================  =========  ============  ==========
 Macro                       Kind                                Each (mW)  Instances     Total (mW)
@@ -268,15 +275,15 @@ Result                   Partition            Tile                             R
 =======================  ===================  ===============================  ==========================
 power, TT, workload      51.67 mW             225.19 mW, with each partition   release partition and tile
                                               at the 51.67 mW of its own run   sign-off
-static drop, VDD         0.945% (6.61 mV)     2.388% (16.7 mV) at u_part3      release partition and tile
+static drop, VDD         0.862% (6.03 mV)     2.388% (16.7 mV) at u_part3      release partition and tile
                                               (open)                           sign-off
-static drop, VSS         0.873% (6.11 mV)     3.4457% (24.1 mV) at u_part0     release partition and tile
+static drop, VSS         0.857% (6.00 mV)     3.4457% (24.1 mV) at u_part0     release partition and tile
                                               (open)                           sign-off
 tile's own drop check                         225.19 mW, each partition at     release own checks
-                                              51.67 mW. Top's cells 1.028%
-                                              on VDD and 1.190% on VSS, the
+                                              51.67 mW. Top's cells 0.936%
+                                              on VDD and 1.040% on VSS, the
                                               partitions' strap crossings
-                                              0.377% and 1.028%
+                                              0.377% and 1.023%
 =======================  ===================  ===============================  ==========================
 
 The tile's own drop check spreads each partition's current over the crossings of its
@@ -308,7 +315,7 @@ Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock in both mode
 derates are 5% each way on every cell and net, and 10% each way on the SRAM cells,
 whose views are typical only. Sign-off extracts each corner with one set of RC rules,
 so the wire capacitance is the same at all three, 46.64 pF in the partition (release
-partition sign-off) and 50.08 pF at the tile (release tile sign-off).
+partition sign-off) and 50.30 pF at the tile (release tile sign-off).
 
 Port budgets
 ------------
@@ -440,32 +447,33 @@ Chain   Clock       Path                                    Flops   Output
 The tile holds 39,958 scan flops in its 9 chains. In the partition chain 0 holds 1,079
 flops (inverted) and chains 1 to 7 hold 1,080 each (not inverted), 8,639 in all, so by
 difference the top segments hold 640 flops on chain 0 and 641 on the others. In
-``shift`` the tile's worst setup slack is +322.0 ps at SS and its hold slack is that of
+``shift`` the tile's worst setup slack is +403.1 ps at SS and its hold slack is that of
 ``func`` (release tile sign-off).
 
 Clock insertion delay and skew at the ports
 -------------------------------------------
 
-Release 1.1 moved the tile's ``clk_core`` to the middle of its east edge. The tile's
-partition pins see 200.9 ps at SS, and the figure below fell from 606.9 ps. The
-insertion delay below is sign-off's mean clock arrival at the level's registers, from its
-clock port, in ``func``. Port skew is the largest distance of a port register's
-arrival from that mean, and its limit in ``func`` is 5% of the period (47.15 ps on
-clk_core, 400 ps on clk_ring).
+The tile's ``clk_core`` has entered at the middle of its east edge since release 1.1.
+The release runs do not report the clock arrival at the partitions' ``clk_core`` pins,
+so no figure is given for it here. The insertion delay below is sign-off's mean clock
+arrival at the level's registers, from its clock port, in ``func``. Port skew is the
+largest distance of a port register's arrival from that mean, and its limit in ``func``
+is 5% of the period (47.15 ps on clk_core, 400 ps on clk_ring).
 
 =========  ==========  ==============  =======  =======  =======  =============  ==========================
 Level      Clock       Port registers  SS (ps)  TT (ps)  FF (ps)  Port skew SS   Run
 =========  ==========  ==============  =======  =======  =======  =============  ==========================
 partition  clk_core    830             298.9    222.9    181.0    29.1 ps        release partition sign-off
-tile       clk_core    279             457.6    348.1    287.9    34.8 ps        release 1.1 tile sign-off
-tile       clk_ring    21              113.5    88.0     74.3     5.6 ps         release 1.1 tile sign-off
+tile       clk_core    279             445.6    338.4    279.4    45.3 ps        release tile sign-off
+tile       clk_ring    21              131.1    101.6    86.3     11.1 ps        release tile sign-off
 =========  ==========  ==============  =======  =======  =======  =============  ==========================
 
-Port skew at TT and FF is 24.2 and 22.3 ps in the partition, 39.2 and 43.2 ps on the
-tile's clk_core (release 1.1; 31.6 and 33.6 ps in release 1.0), and 13.6 and 12.3 ps on its clk_ring. The worst register clock slew at
-TT is 34.7 ps in the partition and 59.4 ps at the tile (cfg_wdata[15], release 1.1), so no flop clock pin is over the
-60 ps limit. The whole tree's skew is 75.8 ps in the partition and 68.6 ps at the tile
-(release partition sign-off, release tile sign-off).
+Port skew at TT and FF is 24.2 and 22.3 ps in the partition, 44.3 and 44.5 ps on the
+tile's clk_core, and 10.8 and 10.7 ps on its clk_ring. The worst register clock slew at
+TT is 34.7 ps in the partition and 34.6 ps at the tile (``ntf_last``), so no flop clock
+pin is over the 60 ps limit. The whole tree's skew is 75.8 ps in the partition and
+79.2 ps at the tile (release partition sign-off, release tile sign-off). Note that the
+tile's port skew on clk_core at SS is within 1.9 ps of its limit.
 
 Sign-off state
 --------------
@@ -473,31 +481,36 @@ Sign-off state
 ==========================  ============================  ============================  ============================
 Figure                      Partition                     Tile                          Run
 ==========================  ============================  ============================  ============================
-setup slack, worst          +4.74 ps at SS                +3.12 ps at SS                release partition and tile
-                                                                                        sign-off
-hold slack, worst           +0.18 ps at FF                +4.32 ps at FF, +11.78 ps at  release partition and tile
-                                                          TT, +21.80 ps at SS           sign-off
-flat across the hierarchy                                 setup +3.1 ps and hold        release own checks
+setup slack, worst          +4.74 ps at SS                +0.41 ps at SS, from          release partition and tile
+                                                          ``ntf_ready`` to the frame    sign-off
+                                                          FIFO's count
+hold slack, worst           +0.18 ps at FF                +4.06 ps at FF, +12.67 ps at  release partition and tile
+                                                          TT, +27.13 ps at SS           sign-off
+flat across the hierarchy                                 setup +0.4 ps and hold        release own checks
                                                           +19.6 ps at SS, setup
-                                                          +186.6 ps and hold +3.3 ps
+                                                          +160.3 ps and hold +3.9 ps
                                                           at FF
 plain SDC against sign-off  4 of 4 cases equal            4 of 4 cases equal            release own checks
-verdict                     ``SIGNOFF PASS partition: 27  ``SIGNOFF OPEN tile (not      release partition and tile
-                            passed; not applicable:       signed off): 27 passed;       sign-off
-                            lock, frozen, antenna,        open: ir; not applicable:
-                            rebuilt, levels, faults,      lock, frozen, antenna,
-                            record``                      rebuilt, faults, record``
+verdict                     ``SIGNOFF PASS partition: 28  ``SIGNOFF OPEN tile (not      release partition and tile
+                            passed; not applicable:       signed off): 28 passed;       sign-off
+                            frozen, antenna, rebuilt,     open: ir; not applicable:
+                            levels, faults, record``      frozen, antenna, rebuilt,
+                                                          faults, record``
 ==========================  ============================  ============================  ============================
 
 Each plain SDC case (setup at SS and hold at FF, in each mode) gave the same slack as
 sign-off to within 0.001 ps, against a tolerance of 1.0 ps.
 
 The tile is timed on the partition's Liberty views, whose hold arcs come from the
-partition's late arrivals and so lack its internal on-chip variation: flat timing read
-west inputs into the partitions 7.2 to 7.9 ps worse at FF than the views did. The
-tile's hold ECO therefore mends paths into the partitions on views whose hold checks it
-derates by 7%; the hand-off constraints and sign-off carry no such derate. A receiving
-team that times the tile on the views should keep that margin, or time flat.
+partition's late arrivals and so lack its internal on-chip variation. Flat timing can
+therefore read a partition input's hold worse at FF than the views do. That gap was not
+measured on this build, because ``make tile-hold-gap`` was not run. The tile's hold ECO
+mends paths into the partitions on views whose hold checks it derates by 8.5%
+(``flow/eco_repair.tcl``). In the release build it found 197 endpoints under its 4 ps
+margin on those views, worst -3.5 ps, and put a BUFx2 in front of 195 of them in one
+round, 192 of them partition west inputs. None stayed under the margin. The hand-off
+constraints and sign-off carry no such derate. A receiving team that times the tile on
+the views should keep that margin, or time flat.
 
 Open items
 ----------
@@ -519,24 +532,21 @@ open:
        whole current there, so the straps' own resistance, which the partition's own
        run signs off, is charged to the top. ``scripts/tile_ir.tcl``, which spreads
        that current over the straps' crossings with the top's M7, stands in and passes
-       (1.028% on VDD and 1.190% on VSS at the top's cells, 0.377% and 1.028% at the crossings).
-       Trial grids stronger at those middles read at best 1.497% on VDD and 1.811% on
-       VSS in the solver's model within the kit's rules, so the grid is as built.
-     - release tile sign-off, release own checks, trial grids on the second machine's
-       build of commit 1afc754
+       (0.936% on VDD and 1.040% on VSS at the top's cells, 0.377% and 1.023% at the
+       crossings). Trial grids stronger at those middles were not run on this build.
+       On release 1.0's tile, whose grid came from the same grid script, they read at
+       best 1.497% on VDD and 1.811% on VSS in the solver's model within the kit's
+       rules, so the grid is as built.
+     - release tile sign-off, release own checks. The trial grids ran on release 1.0's
+       tile (the second machine's build of commit 1afc754), not on this build.
    * - clock trunks off their layers (rules report)
      - Partition: 60 of 318 trunk nets, 40.20 um off M5 and M6, worst 2.92 um
        (``clknet_0_u_ntf_unit.u_entries.g_entry[23].result_clock``), 3 of them feeding
-       clock gates. Tile: 34 of 160 nets, 26.44 um off M6 and M7, worst 3.62 um
-       (``clknet_2_2_0_u_fifo.g_entry[5].clk_entry``), 1 of them feeding clock gates.
+       clock gates. Tile: 25 of 159 nets, 20.86 um off M6 and M7, worst 3.50 um
+       (``clknet_0_u_fifo.g_entry[11].clk_entry``), none of them feeding clock gates.
      - release own checks
-   * - west inputs under the hold ECO's margin
-     - 63 west inputs keep under 4 ps of hold on the hold ECO's derated views (worst
-       -0.5 ps there), where no pin on their path has 20 ps of setup slack. Sign-off
-       and flat timing pass on them.
-     - release build
    * - ``make signoff`` on the release build
-     - The run took 4,884 s and ended ``11 passed, 1 failed``. The failed step is
+     - The run took 2,420 s and ended ``11 passed, 1 failed``. The failed step is
        own-rules.
      - release build
 
@@ -568,6 +578,7 @@ the views, runs the whole sign-off run of the partition and then of the tile, an
 the project's own checks: plain SDC against sign-off's slack, rules report,
 implementation targets, flat timing, scan shift of both levels, scan port proof, the
 tile's own drop check and the four-state reset simulation. It ends with a line
-``N passed, N failed`` and its time. In the release build it took 4,884 s,
-1,850 s of them for the tile's stages from synthesis and the views. The tile is signed off by a run that ends with ``SIGNOFF PASS`` at every level
-and passes those checks.
+``N passed, N failed`` and its time. In the release build it took 2,420 s, 81 s of them
+for the views, because ``make tile-route`` had already built every stage. The build
+stages themselves were not timed. The tile is signed off by a run that ends with
+``SIGNOFF PASS`` at every level and passes those checks.

@@ -1,6 +1,47 @@
 Jerboa-CP release notes
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 mends the hold-off of a source whose grant waited for frame FIFO room. It
+is built at commit 13d5ee2 on one machine, 12 threads a stage: the partition from an
+empty build folder by ``make partition-route partition-abstract``, the tile from
+synthesis by ``make tile-route``, and then ``make signoff``. The partition's databases
+are byte for byte those of releases 1.0 and 1.1.
+
+What changed
+~~~~~~~~~~~~
+
+- The notification builder writes into the hold-off table the time count of the cycle
+  before its grant decision. It wrote the time of the lookup, so a grant that waited
+  longer than ``HOLDOFF_INTERVAL`` for FIFO room, which takes about 10 us of
+  ``ntf_ready`` low at the reset interval, let a second frame of the same source
+  through three cycles later. The interface and the specification state the new time,
+  and the test case ``holdoff_wait`` covers it.
+- The tile's layout is rebuilt from synthesis with the same floorplan, pins and clock
+  distribution as release 1.1.
+- The partition's static drop is taken with sources where the tile's M7 bundles cross
+  its M6 straps, a bundle of each net every 5.376 um: 0.862% on VDD and 0.857% on VSS,
+  where release 1.1 gave 0.945% and 0.873% with sources for bundles every 10.752 um.
+- The partition's layout, pins and timing views are unchanged.
+
+Verdicts
+~~~~~~~~
+
+=====================================  ===============================================
+Run                                    Verdict
+=====================================  ===============================================
+``make signoff``                       11 passed, 1 failed (2,420 s), own-rules
+partition, whole run                   SIGNOFF PASS partition: 28 passed
+tile, whole run                        SIGNOFF OPEN tile (not signed off): 28 passed;
+                                       open: ir
+partition, ``--release``               SIGNOFF PASS partition: 29 passed
+tile, ``--release``                    SIGNOFF FAIL tile (not signed off): 29 passed;
+                                       failed: ir
+=====================================  ===============================================
+
+
 Release 1.1
 -----------
 

@@ -74,6 +74,11 @@ dc8d105  tile       8           routed, sign-off       +8.87      0          -7.
 793229b  tile       8           global route           -0.18      0          +4.82      0         n/a
 d12a9bf  partition  8           routed, sign-off       +4.74      0          +0.18      0         0     36,219     5,877
 d12a9bf  tile       8           routed, sign-off       +3.82      0          +4.91      0         0     18,850     3,441
+cff43f8  tile       8           clock tree, repaired   +2.96      0          +7.95      n/a       n/a
+cff43f8  tile       8           global route           +4.01      0          +8.01      0         n/a
+cff43f8  tile       8           ECO clean-up           stopped                                                     DRT-0626, no guides
+13d5ee2  partition  8           routed, sign-off       +4.74      0          +0.18      0         0     36,219     5,877
+13d5ee2  tile       8           routed, sign-off       +0.41      0          +4.06      0         0     18,567     3,425
 =======  =========  ==========  =====================  =========  =========  =========  ========  ====  =========  ======================
 
 The 88859ce lines are the first pass through the clock tree and routing
@@ -88,6 +93,11 @@ sign-off, without fill.
 The 793229b and d12a9bf lines are release 1.1, whose clk_core enters at the middle of
 the tile's east edge (runs/clock.rst): the SLVT trial of the tile's tree at the clock
 tree stage and at global route, then the release build. The partition is release 1.0's.
+
+The cff43f8 and 13d5ee2 lines are release 1.2 (runs/release.rst): the tile rebuilt from
+synthesis with the mended notification builder. Its ECO clean-up stage stopped at
+cff43f8 and passed at 13d5ee2, which changes that stage alone. The partition, built
+from an empty folder, is the earlier releases' byte for byte.
 
 The 1afc754 lines are the release build repeated from an empty folder on a second machine
 (runs/repeatability.rst), with the same databases and figures.
@@ -160,4 +170,4 @@ Records:
 - own_scripts.rst: the project's own checks
 - repeatability.rst: stages and builds run twice, and their hashes
 - worst_paths.rst: the worst path of each level, mode and check in the release build
-- release.rst: the verdicts of release 1.0
+- release.rst: the verdicts of each release, and the run record of release 1.2

@@ -1,7 +1,7 @@
 Bench, coverage and mutants
 ===========================
 
-The tile testbench replays ten vector cases that the reference model generates. The
+The tile testbench replays eleven vector cases that the reference model generates. The
 sign-off command runs it at the tile and, through the same bench with the partition as
 ``dut.u_part0`` to ``dut.u_part3``, at the partition.
 
@@ -96,6 +96,41 @@ Run        Mutants         Control mutants   Coverage                      Survi
 tile       27 of 30        20 of 20          99.5% lines, 98.9% branches   12, 17, 19
 partition  29 of 30        19 of 20          99.1% lines, 98.6% branches   13, 108 (control)
 =========  ==============  ================  ============================  =====================
+
+Hold-off after a grant that waited
+----------------------------------
+
+A request whose lookup found its source free but the frame FIFO full waits at the grant.
+The builder loaded the table word's time through a clock gate enabled in the compare
+cycle only, so after the wait the table got the lookup's time. With ``ntf_ready`` low for
+longer than HOLDOFF_INTERVAL, a second request of the same source, looked up three
+cycles after the first grant, compared against that old time and was granted too. No
+case had a wait that long: ``holdoff`` holds ``ntf_ready`` low for 160 cycles against an
+interval of 300.
+
+The new case ``holdoff_wait`` sets HOLDOFF_INTERVAL to 300, fills the FIFO with four
+frames of other sources while ``ntf_ready`` is low for 3,000 cycles, and then offers
+source 0x0C6 from partition 0 and, 21 cycles later, from partition 1. The generator
+checks the model's result before it writes the vectors: five frames with one of 0x0C6,
+FRAMES_GRANTED 5, FRAMES_HELD 1, and NTF_DROPPED 1 in partition 1. The model before the
+mend fails that check (FRAMES_GRANTED reads 6). The grant time register is now loaded in
+every waiting cycle too, and the model keeps the time of the grant decision.
+
+``signoff run signoff/tile.toml --only bench`` with the new vectors:
+
+===========================  =====================================================
+RTL                          Result
+===========================  =====================================================
+before the mend (619be96)    FAIL, 14 of 15 items: ``holdoff_wait``, ``MISMATCH core
+                             edge 12472 ntf beat 15 expected no beat``, the first
+                             beat of the second 0x0C6 frame
+mended (cff43f8)             PASS, 15 of 15 items
+===========================  =====================================================
+
+The other ten cases' vectors are the same before and after the mend. With the mend, the
+mutant figures are unchanged (tile 27 of 30 and 20 of 20, the same survivors) and
+coverage reads 99.5% of lines and 98.9% of branches at the tile (the release 1.2 whole
+runs).
 
 Remaining survivors
 -------------------

@@ -1,6 +1,51 @@
 Own scripts
 ===========
 
+Release 1.2
+-----------
+
+The project's own checks ran in `make signoff` on the release 1.2 build (commit 13d5ee2,
+runs/release.rst, release 1.2): ``11 passed, 1 failed`` in 2,420 s on stages already
+built.
+
+======================================  ===========================================================
+Script                                  Result
+======================================  ===========================================================
+scripts/check_rules.py                  FAIL on clock trunks at both levels (partition 60 of 318
+                                        nets, 40.20 um, worst 2.92 um; tile 25 of 159 nets, 20.86
+                                        um, worst 3.50 um); padding and reserved M7 tracks PASS
+scripts/check_implementation.py         PASS, 7 targets met (SLVT 5.9% partition, 12.9% top of
+                                        18,567 cells, 6.7% tile of 163,443)
+scripts/flat_timing.tcl                 PASS, port budgets from the top's registers: slow corner
+                                        setup +0.4 ps, hold +19.6 ps; fast corner setup +160.3
+                                        ps, hold +3.9 ps
+scripts/scan_shift.sh                   PASS at both levels (8,639 and 39,958 scan flops; the
+                                        tile in 828 s)
+scripts/check_scan_ports.py             PASS, 9 ports, 9 SE drivers through 38 buffers and
+                                        inverters to scan_en
+scripts/tile_ir.tcl                     PASS, top's cells 0.936% VDD and 1.040% VSS, crossings
+                                        0.377% and 1.023%
+scripts/handoff_check_sdc.py            PASS, 8 of 8 cases equal to sign-off's slack
+scripts/fourstate_reset.sh              PASS
+flow/route_check.tcl                    ROUTE PASS in the tile's ECO, clean-up and final stages
+scripts/hold_cells.py                   PASS, the kinds add up to the 18,567 routed cells of the
+                                        top; the hold ECO put in 195 BUFx2 (22 on west
+                                        descriptor inputs, 170 on west header inputs, 3 on
+                                        partition-to-top paths)
+======================================  ===========================================================
+
+scripts/partition_sources.py writes the partition's [power] sources from the grid's
+figures. In `make ci` it compares them with signoff/partition.toml, and under
+``openroad -python`` with ``--odb`` it compares them with the M6-to-M7 vias over each
+partition in a built tile. Both were seen to fail once on a bad input:
+
+- ``--check`` on signoff/partition.toml of commit 619be96 (bundles every 10.752 um):
+  ``the [power] sources differ from scripts/partition_sources.py``, exit 1.
+- ``--odb build/tile/pdn.odb`` of release 1.2: 518 VDD and 532 VSS bundle crossings over
+  each partition, as in the block, exit 0.
+- ``--odb`` on that database with one VSS M6-to-M7 via over u_part0 removed: ``u_part0
+  VSS: a lone M6-M7 via at (208.336, 337.473)``, exit 1.
+
 Ninth pass, release build
 -------------------------
 

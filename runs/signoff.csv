@@ -19,16 +19,16 @@ tile,bench_desc_per_cycle,4
 tile,bench_latency_max,10
 tile,bench_latency_min,10
 tile,bench_ntf_frames_per_cycle,0.333
-tile,cell_area_um2,3440.71
+tile,cell_area_um2,3424.87
 tile,core_area_um2,84652.6
 tile,die_area_um2,85932.9
 tile,excepted_endpoints,489
 tile,exceptions,6
-tile,hold_slack_ns,0.004907
+tile,hold_slack_ns,0.004062
 tile,max_delays_ns,0.943
 tile,period_ns,0.943
-tile,power_mw,225.183
-tile,setup_slack_ns,0.003823
-tile,synth_cells,13400
+tile,power_mw,225.19
+tile,setup_slack_ns,0.000414
+tile,synth_cells,13504
 tile,timed_endpoints,26451
-tile,wire_length_um,277545
+tile,wire_length_um,279333

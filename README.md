@@ -14,38 +14,39 @@ hold-off and sends notification frames on one 256-bit stream. Settings arrive ov
 
 ![Routed tile](runs/tile_routed.png)
 
-Release 1.1 moves ``clk_core`` to the middle of the tile's east edge and drives the
-four partitions from one buffered trunk along the strip (see Release 1.1). The partition
-is signed off, byte for byte release 1.0's: its whole run ends SIGNOFF PASS partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record. The tile
-is not, on its static drop, a 'tool:' row on signoff/pending. Its run ends SIGNOFF OPEN tile (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record.
+Release 1.2 mends the hold-off time of a grant that waited for frame FIFO room and
+analyses the partition's static drop on the tile's built grid (see Release 1.2). The
+partition is signed off, byte for byte the layout of releases 1.0 and 1.1: its whole run
+ends SIGNOFF PASS partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record. The tile is not, on its static drop, a 'tool:' row on
+signoff/pending. Its run ends SIGNOFF OPEN tile (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record.
 
 Targets and results
 -------------------
 
-Figures are from the release 1.1 build of commit d12a9bf (runs/release.rst, release
-1.1): `make signoff` in a clean clone, whose empty build folder got its partition stages
-from `make partition-route partition-abstract` in the same clone, and both levels ran 12
-threads a stage. The partition came out byte for byte release 1.0's (final.odb and the
-three timing views). Slack is sign-off's, with extracted parasitics. The release 1.0
-figures are in the Release 1.0 section and runs/routing.rst, ninth pass.
+Figures are from the release 1.2 build of commit 13d5ee2 (runs/release.rst, release
+1.2): the partition from an empty build folder, the tile from synthesis, then `make
+signoff`, 12 threads a stage. The partition came out byte for byte the earlier releases'
+(final.odb). Slack is sign-off's, with extracted parasitics. Earlier releases' figures
+are in runs/release.rst and runs/clock.rst.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C | 943 ps | partition: setup +4.74 ps, hold +0.18 ps (FF); tile: setup +3.82 ps, hold +4.91 ps (FF), +13.67 ps at TT, +26.74 ps at SS, both modes; flat across the hierarchy (scripts/flat_timing.tcl, port budgets from the top's registers): setup +3.8 ps and hold +19.6 ps at SS, setup +189.4 ps and hold +3.9 ps at FF | met at both levels and flat |
+| clk_core at SS, 0.63 V, 100 C | 943 ps | partition: setup +4.74 ps, hold +0.18 ps (FF); tile: setup +0.41 ps (ntf_ready to the frame FIFO's count), hold +4.06 ps (FF), +12.67 ps at TT, +27.13 ps at SS, both modes; flat across the hierarchy (scripts/flat_timing.tcl, port budgets from the top's registers): setup +0.4 ps and hold +19.6 ps at SS, setup +160.3 ps and hold +3.9 ps at FF | met at both levels and flat |
 | descriptor latency | exactly 10 cycles | 10 to 10 (bench) | met |
 | throughput | 4 descriptors per cycle per tile | 4.000 (bench) | met |
+| hold-off | a source's next frame at least HOLDOFF_INTERVAL cycles after its last grant, however long that grant waited | holdoff and holdoff_wait cases pass (bench); holdoff_wait fails on the RTL before commit cff43f8 | met |
 | notification stream | at most one frame per 3 cycles | 0.333 frames per cycle sustained with requests without headers waiting in all four partitions (bench); a header in every request gives about 0.32 (specification, Notification builder) | met |
 | queues per partition | 8 to 24 | 8, chosen from the cell count (runs/num_queues.rst) | met |
 | cells per partition | about 24,000 | 33,237 synthesized, 36,219 placed | over the estimate, see runs/num_queues.rst |
-| cells at the top | about 12,000 | 18,850 routed (scripts/check_implementation.py) | over the estimate: synthesis alone gives the top 13,400 cells, 5,402 of them scan flops, three quarters of those in the 12-beat frame FIFO (3,084 bits) and the four 256-bit frame chain stages (1,024); the routed top adds 2,138 port buffers, 1,275 clock tree cells, 701 repair buffers, 1,326 hold buffers (4 of them from the hold ECO) and 31 tie cells (scripts/hold_cells.py, runs/clock.rst) |
-| cells in the tile | about 108,000 | 163,726 routed (scripts/check_implementation.py) | over the estimate |
+| cells at the top | about 12,000 | 18,567 routed (scripts/check_implementation.py) | over the estimate: synthesis alone gives the top 13,483 cells, most of them scan flops of the 12-beat frame FIFO (3,084 bits) and the four 256-bit frame chain stages (1,024); the routed top adds 2,138 port buffers, 1,282 clock tree cells, 690 repair buffers, 943 hold buffers (195 of them from the hold ECO) and 31 tie cells (scripts/hold_cells.py) |
+| cells in the tile | about 108,000 | 163,443 routed (scripts/check_implementation.py) | over the estimate |
 | SRAM macros | 22 | 22 (5 per partition, 2 at the top) | met |
 | partition utilization at the floorplan | 53% | 52.6% at the floorplan | met at the floorplan |
 | die area | partition at most 15,856 um2, tile at most 85,933 um2 | partition 203.904 x 77.760 um (15,856 um2), tile 247.104 x 347.760 um (85,933 um2), fixed in the floorplan | met |
 | tile outline | 1.4:1, channels at most 12 um | 1.407, 8.64 um channels | met |
-| clock skew and insertion delay | balanced trees; port registers within 5% or 30 ps of the mean; clock slew at most 60 ps | partition: port skew 29.1 ps at SS (limit 47.15 ps), clock slew 34.7 ps at TT; tile: port skew 34.8 ps at SS on clk_core, clock slew 59.4 ps (cfg_wdata[15]) at TT | met |
-| manufacturability rules | zero violations on the routed database | padding and M7 tracks clean at both levels; clock trunks partly off their layers (partition 60 of 318 nets, 40.20 um, worst 2.92 um, as in release 1.0; tile 29 of 156 nets, 21.70 um, worst 4.11 um) | missed after four attempts |
-| static IR drop | 1.0% partition, 1.5% top, 2.5% end to end | partition 0.945% VDD, 0.873% VSS (sign-off); tile in sign-off 2.388% VDD and 3.4457% VSS at the partitions' supply terminals; own check with the partitions' current over their strap crossings 1.127% VDD and 1.288% VSS at the top's cells (1.028% and 1.190% in release 1.0, worst now at the feed buffer beside u_part3's pin), 0.379% and 1.023% at the crossings | partition met; tile met by the own check, open in sign-off (tool: row) |
+| clock skew and insertion delay | balanced trees; port registers within 5% or 30 ps of the mean; clock slew at most 60 ps | partition: port skew 29.1 ps at SS (limit 47.15 ps), clock slew 34.7 ps at TT; tile: port skew 45.3 ps at SS on clk_core (limit 47.15 ps), clock slew 34.6 ps at TT, mean insertion at its registers 445.6 ps at SS | met |
+| manufacturability rules | zero violations on the routed database | padding and M7 tracks clean at both levels; clock trunks partly off their layers (partition 60 of 318 nets, 40.20 um, worst 2.92 um, as in release 1.0; tile 25 of 159 nets, 20.86 um, worst 3.50 um) | missed after four attempts |
+| static IR drop | 1.0% partition, 1.5% top, 2.5% end to end | partition 0.862% VDD, 0.857% VSS (sign-off, fed at the tile's M7 bundles); tile in sign-off 2.388% VDD and 3.4457% VSS at the partitions' supply terminals; own check with the partitions' current over their strap crossings 0.936% VDD and 1.040% VSS at the top's cells, 0.377% and 1.023% at the crossings, at most 1.24% and 1.88% end to end with the partition's own figure added to the worst crossing | partition met; tile met by the own check, open in sign-off (tool: row) |
 | coverage | 90% of lines and branches | partition 99.1% / 98.6%, tile 99.5% / 98.9% | met |
 | mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 95%, tile 90% (27 of 30) and 100% (20 of 20) (runs/function.rst) | met |
 | sign-off | SIGNOFF PASS at every level | partition PASS; tile OPEN (ir, a tool: row) | partition signed off, tile not |
@@ -79,11 +80,14 @@ left without wire (flow/route_check.tcl). The own checks pass the scan shift of 
 levels (8 chains of 8,639 flops, 9 of 39,958), the scan port proof, the implementation
 targets, the tile's own drop check, flat timing across the hierarchy with the tile's
 port budgets from the top's own registers, the four-state reset simulation and the
-plain hand-off SDC check; the rules report fails (see Open). In the release 1.1 clone
-`make signoff` took 5,320 s and ended ``11 passed, 1 failed`` (own-rules).
+plain hand-off SDC check; the rules report fails (see Open). In the release 1.2 build
+`make signoff` took 2,420 s on the built stages and ended ``11 passed, 1 failed``
+(own-rules).
 
-RTL freeze is declared at commit 309638f. The RTL itself last changed at commit
-ccae0e7, and no later commit touches rtl/. Coverage runs in CI (`make ci-function`).
+RTL freeze is declared at commit 309638f. The RTL changed once after it, at commit
+cff43f8: a grant that waited for frame FIFO room now stores the time of its grant
+decision in the hold-off table, where it stored its lookup time (runs/release.rst,
+release 1.2). Coverage runs in CI (`make ci-function`).
 
 The sketch case now also drives the row collisions in partition 0 and sweeps every word
 of every row of all four partitions for a valid bit that another write disturbs
@@ -100,8 +104,8 @@ checked in both modes). scripts/check_scan_ports.py proves that reach on the net
 Open (signoff/pending, runs/clock.rst):
 
 - The tile's static drop in sign-off (a 'tool:' row, tried again on every rebuilt tile,
-  the last time on release 1.1 with signoff 1.6d): 2.388% VDD and 3.4457% VSS at the partitions' supply
-  terminals, against 2.388% and 3.4457% in release 1.0. Sign-off joins each
+  the last time on release 1.2 with signoff 1.6d): 2.388% VDD and 3.4457% VSS at the
+  partitions' supply terminals, the same figures as in releases 1.0 and 1.1. Sign-off joins each
   partition's current at the middle of each of its M6 straps; scripts/tile_ir.tcl with
   TILE_IR_PARTITION_CURRENT=centres reproduces that figure, and with the current over
   the strap crossings it passes (runs/own_scripts.rst). Trial grids with extra M7
@@ -116,46 +120,58 @@ Open (signoff/pending, runs/clock.rst):
   steps, which the router prices below the same step on M6, and with the routing layers
   limited to the trunk layers it finds no path to 121 nets' pins (runs/clock.rst, clock
   trunks, fourth attempt). It is not in the flow.
-- Three figures got worse in release 1.1 and stay within their limits: the tile's worst
-  register clock slew at TT, 59.4 ps at cfg_wdata[15] (limit 60 ps, 50.7 ps in release
-  1.0), its port skew on clk_core at SS, 34.8 ps (limit 47.15 ps, 27.1 ps), and the own
-  drop check at the top's cells, 1.127% VDD and 1.288% VSS (limit 1.5%, 1.028% and
-  1.190%), worst at the feed buffer beside u_part3's pin (runs/clock.rst, release 1.1).
+- The tile's port skew on clk_core at SS rose to 45.3 ps in release 1.2 (limit 47.15 ps,
+  34.8 ps in release 1.1), and its setup margin at SS is +0.41 ps, on the ntf_ready
+  input to the frame FIFO's count (+3.82 ps in release 1.1). Both are met, with little
+  to spare (runs/release.rst, release 1.2).
+
+Release 1.2
+-----------
+
+Release 1.2 is the build of commit 13d5ee2 described above; doc/release_notes.rst lists
+what changed. The top's notification builder now stores in the hold-off table the time
+of a grant's decision, where it stored the time of the lookup, so a grant that waited
+for frame FIFO room longer than HOLDOFF_INTERVAL no longer lets a second frame of its
+source through at once. The new case holdoff_wait fails on the RTL before the change
+and passes after it. The tile was rebuilt from synthesis with the same flow, except that
+the ECO clean-up stage now removes the wires of its marker nets before their global
+route (the hold ECO of this build left 9 routing markers, which the stage before could
+not route again). The partition's layout is unchanged, and its static drop is now
+taken with sources where the tile's M7 bundles cross its straps, a bundle of each net
+every 5.376 um (scripts/partition_sources.py checks the sources against the built
+tile).
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| partition static drop in sign-off, VDD / VSS | 0.945% / 0.873% (sources for bundles every 10.752 um) | 0.862% / 0.857% |
+| tile setup at SS / hold at FF (sign-off) | +3.82 / +4.91 ps | +0.41 / +4.06 ps |
+| tile port skew at SS, clock slew at TT | 34.8 ps, 59.4 ps | 45.3 ps, 34.6 ps |
+| mean clk_core insertion at the top's registers, SS | 457.6 ps | 445.6 ps |
+| cells the hold ECO put in | 4 | 195 (BUFx2, 192 of them on west inputs) |
+| top's routed cells | 18,850 | 18,567 |
+| tile power (sign-off, workload) | 225.18 mW | 225.19 mW |
+| own drop check at the top's cells, VDD / VSS | 1.127% / 1.288% | 0.936% / 1.040% |
+| tile clock trunks off their layers | 29 of 156 nets, 21.70 um | 25 of 159 nets, 20.86 um |
+
+Its verdicts, word for word from the runs (runs/release.rst, release 1.2):
+
+- `make signoff`: ``11 passed, 1 failed`` (own-rules) in 2,420 s.
+- the partition's whole run: ``SIGNOFF PASS partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``
+- the tile's whole run: ``SIGNOFF OPEN tile (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record``
+- `signoff run --release` on the partition: ``SIGNOFF PASS partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+- `signoff run --release` on the tile: ``SIGNOFF FAIL tile (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults``
 
 Release 1.1
 -----------
 
-Release 1.1 is the build of commit d12a9bf described above; doc/release_notes.rst lists
-what changed. It changes the clock distribution and nothing in the RTL's function.
-``clk_core`` enters at the middle of the tile's east edge, level with the channel
-between u_part1 and u_part2, and a BUFx12f trunk with repeaters at most 40 um apart
-feeds the four partition pins, about 166 um from the port each, its north and south
-halves buffered on their own. The top's registers and macros hang on one tap at the
-root, in an SLVT tree padded to the partition's latest west port register at SS and FF
-(flow/clock_tile.tcl, from the table that the partition's abstract writes). The hold
-ECO derates the partition view's hold checks by 8.5%, as measured. The partition is
-release 1.0's. The release 1.0 figures come from the routed databases of a rebuild of
-commit e1afb4c that matched the release build byte for byte (runs/clock_release_1_0.rst).
-
-| Goal | Release 1.0 | Release 1.1 | State |
-|---|---|---|---|
-| mean clk_core insertion at the top's registers at SS (sign-off's clock_arrival_clk_core) | 606.9 ps | 457.6 ps (348.1 TT, 287.9 FF) | met (at most 480 ps) |
-| the same at the top's 279 port registers, midpoint of early and late | 605.3 ps | 453.9 ps | met |
-| clk_core at the partition pins, late, SS | 343.9 ps | 200.9 ps | |
-| cells that the tile's hold ECO puts in or resizes | 2,626 (1,416 endpoints under 4 ps) | 4 (4 endpoints) | met (at most 1,500) |
-| west inputs under the ECO's 4 ps margin on its derated view | 63 | 0 after its first round | met |
-| hold ECO's derate on the partition view, and inputs where the derated view reads above flat | 7%, 11 inputs up to 1.54 ps | 8.5%, 0 inputs (1.084 needed) | met |
-| top's routed cells | 21,427 | 18,850 | met (below 21,427) |
-| tile power at the workload (sign-off power_mw) | 225.19 mW | 225.18 mW | met by 0.007 mW: the hold buffers saved, the SLVT tree costs leakage and clock power |
-| clock power (sign-off clock_power_mw), top / partition | 1.770 / 3.677 mW | 2.048 mW / 3.677 mW | |
-| rules report | partition 60 of 318 trunk nets (40.20 um), tile 34 of 160 (26.44 um) | partition 60 of 318 (40.20 um), tile 29 of 156 nets, 21.70 um, worst 4.11 um | missed after four attempts (signoff/pending) |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | not worse |
-| tile sign-off | OPEN on ir (2.388% VDD, 3.4457% VSS) | SIGNOFF OPEN tile (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record | open on ir alone, with the same figures |
-| flat timing, SS setup / FF hold | +3.1 / +3.3 ps | +3.8 / +3.9 ps | not worse |
-| worst register clock slew, TT | 50.7 ps | 59.4 ps (cfg_wdata[15]) | within 60 ps, higher than before |
-| scan shift, scan ports, own drop check, die areas, plain hand-off SDC check | pass | pass; own drop check 1.127% / 1.288% (worse than 1.028% / 1.190%, under 1.5%) | |
-| clock-tree stage repeats (DEF SHA-256 of two runs) | | partition 8c4a85d8, tile bcd3870c | met |
-| coverage and mutants | tile 99.5% / 98.9%, 27 of 30 and 20 of 20 | the same | |
+Release 1.1 is the build of commit d12a9bf (runs/release.rst, release 1.1). It changed
+the clock distribution and nothing in the RTL's function. ``clk_core`` enters at the
+middle of the tile's east edge, level with the channel between u_part1 and u_part2,
+and a BUFx12f trunk with repeaters at most 40 um apart feeds the four partition pins,
+its north and south halves buffered on their own. The top's registers and macros hang
+on one tap at the root, in an SLVT tree padded to the partition's latest west port
+register at SS and FF (flow/clock_tile.tcl, from the table that the partition's
+abstract writes). Its goals against release 1.0 are in runs/clock.rst (release 1.1).
 
 Its verdicts, word for word from the runs (runs/release.rst, release 1.1):
 
