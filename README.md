@@ -109,7 +109,8 @@ Open (signoff/pending, runs/clock.rst):
   partition's current at the middle of each of its M6 straps; scripts/tile_ir.tcl with
   TILE_IR_PARTITION_CURRENT=centres reproduces that figure, and with the current over
   the strap crossings it passes (runs/own_scripts.rst). Trial grids with extra M7
-  bundles and M8 straps over the straps' middles (scripts/tile_ir_grid.tcl) read at best
+  bundles and M8 straps over the straps' middles (scripts/tile_ir_grid.tcl, outside the
+  flow and CI, run at commit b5811bd on the routed tile of commit 1afc754) read at best
   1.497% on VDD and 1.811% on VSS in that model within the kit's rules, so the grid is
   left as built (runs/own_scripts.rst, the tile's grid at the partitions' strap
   middles).
@@ -119,7 +120,7 @@ Open (signoff/pending, runs/clock.rst):
   cause: routed alone on an empty die, the trunks already take M4 for short sideways
   steps, which the router prices below the same step on M6, and with the routing layers
   limited to the trunk layers it finds no path to 121 nets' pins (runs/clock.rst, clock
-  trunks, fourth attempt). It is not in the flow.
+  trunks, fourth attempt). It is not in the flow, and runs at commit e39efd0.
 - The tile's port skew on clk_core at SS rose to 45.3 ps in release 1.2 (limit 47.15 ps,
   34.8 ps in release 1.1), and its setup margin at SS is +0.41 ps, on the ntf_ready
   input to the frame FIFO's count (+3.82 ps in release 1.1). Both are met, with little
@@ -209,8 +210,8 @@ vectors match their generator, runs the four-state reset simulation, runs the
 sign-off command's lock, design, bench, coverage and mutant checks at both levels,
 takes the partition through global placement with the flow's own checks, and runs
 the sign-off command's early checks at both levels. It ends with a line
-`N passed, N failed`. On a clean clone of commit e7216b0, with an empty HOME, it passed
-in 569 s (5 steps) on a 15-core machine, 215 s of it in the early checks, whose tile
+`N passed, N failed`. On a clean clone of commit 2d8ac8e, with an empty HOME, it passed
+in 504 s (5 steps) on a 15-core machine, 183 s of it in the early checks, whose tile
 check needs the partition's placed abstract and the tile's synthesis. The early
 check takes that abstract from the placed partition (ABSTRACT_SOURCE=placed), so CI
 never routes.
