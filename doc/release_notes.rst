@@ -8,7 +8,8 @@ Release 1.2 mends the hold-off of a source whose grant waited for frame FIFO roo
 is built at commit 13d5ee2 on one machine, 12 threads a stage: the partition from an
 empty build folder by ``make partition-route partition-abstract``, the tile from
 synthesis by ``make tile-route``, and then ``make signoff``. The partition's databases
-are byte for byte those of releases 1.0 and 1.1.
+are byte for byte those of releases 1.0 and 1.1. A clean clone of commit 13d5ee2, built
+from an empty folder, gave the same databases of both levels byte for byte.
 
 What changed
 ~~~~~~~~~~~~

@@ -55,6 +55,10 @@ nets' wires first and then routes the nets without guides globally, and stops wi
 error if one still has none. The stage then routed the 18 nets in one round with 0
 violations.
 
+A clean clone of commit 13d5ee2, built from an empty folder, repeats this build: the same
+partition and tile databases byte for byte and the same sign-off figures
+(runs/repeatability.rst, release 1.2).
+
 Figures against release 1.1
 ---------------------------
 

@@ -1,6 +1,29 @@
 Repeatability of the build
 ==========================
 
+Release 1.2, built twice
+------------------------
+
+The release 1.2 build in the project's checkout (partition from an empty build folder,
+tile from synthesis at commit cff43f8 up to the hold ECO and at 13d5ee2 from the ECO
+clean-up on) was repeated in a clean clone of commit 13d5ee2 with an empty build folder:
+``make partition-route partition-abstract`` (2,342 s) and ``make signoff`` (3,848 s, the
+tile from synthesis included), 12 threads a stage. Every database compared is the same:
+
+======================  ==========================
+File                    SHA-256, both builds
+======================  ==========================
+partition final.odb     a3b0e3a5
+tile eco_hold.odb       a900b2d9
+tile final.odb          ee26e74b
+tile final.def          2ee832be
+======================  ==========================
+
+Both levels' whole sign-off runs give the same figures in both builds, all but the bench's
+own run time. The clone's runs stood outside the project's checkout, so their lock check
+did not apply (27 passed there, 28 in the checkout). The own checks print the same lines,
+and `make signoff` ends ``11 passed, 1 failed`` (own-rules) in both.
+
 A stage run twice from one database at the pinned thread count (THREADS = 12) must give
 the same database. On the fifth pass it did not: two runs of the tile's clock-tree stage
 from one placed database mirrored 5,257 and 5,258 cells in optimize_mirroring, with the

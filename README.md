@@ -140,7 +140,8 @@ route (the hold ECO of this build left 9 routing markers, which the stage before
 not route again). The partition's layout is unchanged, and its static drop is now
 taken with sources where the tile's M7 bundles cross its straps, a bundle of each net
 every 5.376 um (scripts/partition_sources.py checks the sources against the built
-tile).
+tile). A clean clone of commit 13d5ee2 built from an empty folder gave the same databases
+byte for byte and the same sign-off figures (runs/repeatability.rst, release 1.2).
 
 | Figure | Release 1.1 | Release 1.2 |
 |---|---|---|
