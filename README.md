@@ -38,7 +38,7 @@ are in runs/release.rst and runs/clock.rst.
 | notification stream | at most one frame per 3 cycles | 0.333 frames per cycle sustained with requests without headers waiting in all four partitions (bench); a header in every request gives about 0.32 (specification, Notification builder) | met |
 | queues per partition | 8 to 24 | 8, chosen from the cell count (runs/num_queues.rst) | met |
 | cells per partition | about 24,000 | 33,237 synthesized, 36,219 placed | over the estimate, see runs/num_queues.rst |
-| cells at the top | about 12,000 | 18,567 routed (scripts/check_implementation.py) | over the estimate: synthesis alone gives the top 13,483 cells, most of them scan flops of the 12-beat frame FIFO (3,084 bits) and the four 256-bit frame chain stages (1,024); the routed top adds 2,138 port buffers, 1,282 clock tree cells, 690 repair buffers, 943 hold buffers (195 of them from the hold ECO) and 31 tie cells (scripts/hold_cells.py) |
+| cells at the top | about 12,000 | 18,567 routed (scripts/check_implementation.py) | over the estimate: synthesis alone gives the top 13,483 cells, 5,402 of them scan flops (the tile's 39,958 less four partitions' 8,639), three quarters of those in the 12-beat frame FIFO (3,084 bits) and the four 256-bit frame chain stages (1,024); the routed top adds 2,138 port buffers, 1,282 clock tree cells, 690 repair buffers, 943 hold buffers (195 of them from the hold ECO) and 31 tie cells (scripts/hold_cells.py) |
 | cells in the tile | about 108,000 | 163,443 routed (scripts/check_implementation.py) | over the estimate |
 | SRAM macros | 22 | 22 (5 per partition, 2 at the top) | met |
 | partition utilization at the floorplan | 53% | 52.6% at the floorplan | met at the floorplan |
