@@ -211,8 +211,8 @@ vectors match their generator, runs the four-state reset simulation, runs the
 sign-off command's lock, design, bench, coverage and mutant checks at both levels,
 takes the partition through global placement with the flow's own checks, and runs
 the sign-off command's early checks at both levels. It ends with a line
-`N passed, N failed`. On a clean clone of commit 2d8ac8e, with an empty HOME, it passed
-in 504 s (5 steps) on a 15-core machine, 183 s of it in the early checks, whose tile
+`N passed, N failed`. On a clean clone of commit 5a5a408, with an empty HOME, it passed
+in 414 s (5 steps) on a 15-core machine, 143 s of it in the early checks, whose tile
 check needs the partition's placed abstract and the tile's synthesis. The early
 check takes that abstract from the placed partition (ABSTRACT_SOURCE=placed), so CI
 never routes.
